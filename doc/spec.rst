@@ -1,0 +1,567 @@
+Access-counter engine: specification
+====================================
+
+The access-counter engine sits in a CXL memory expander beside the DRAM
+controller. It counts host accesses to every 4 KB page, so that firmware can
+move hot pages to the near tier. The 16-bit counters of all 32 M pages live in
+a 128 MB region of device DRAM. The engine caches them and keeps them current
+at up to four samples per cycle, at 1.0 GHz.
+
+The engine is eight copies of one counter-cache slice (``counter_slice``,
+hardened once as a partition) and the top logic (``counter_engine``) that
+steers samples to the slices, merges their DRAM traffic onto one port, runs
+the epoch sweep and holds the registers. What is seen at the ports and the
+registers is specified in *Interface of the access-counter engine*; this
+document is the plan of the inside: units, pipeline, memories, clocking,
+floorplan, power and the sizes and margins behind them.
+
+Addresses
+---------
+
+A page number is 26 bits. Its top 21 bits are the line address and its low 5
+bits the counter index within the 64-byte line. A line holds 32 counters, and
+a sub-line of 128 bits holds counters 8k to 8k+7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits of the line address
+     - use
+   * - slice
+     - line[2:0] ^ line[11:9] ^ line[14:12] ^ line[17:15] ^ line[20:18]
+     - which slice caches the line
+   * - set
+     - line[8:3]
+     - one of 64 sets in the slice
+   * - tag
+     - line[20:9]
+     - 12 bits, kept in the tag SRAM
+   * - local line
+     - line[20:3]
+     - what the slice sees (18 bits)
+
+The hash spreads strided patterns over the slices. The top rebuilds line[2:0]
+as slice ^ line[11:9] ^ line[14:12] ^ line[17:15] ^ line[20:18], so a slice
+needs no identity and all eight are the same block.
+
+Units
+-----
+
+.. list-table:: Top (``counter_engine``)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ``sample_in``
+     - north-edge register and a two-entry skid buffer for each lane, so that
+       ``sample<n>_ready`` comes straight from a flop
+   * - ``steer``
+     - slice hash, combining of same-page samples in a cycle, a request
+       credit counter for each slice, the 4-to-8 crossbar with a round-robin
+       grant for each slice, and the sweep walker's operations merged in
+   * - ``fill_request_merge``
+     - a two-entry buffer for each slice, the hold behind that slice's
+       write-backs, 8:1 round-robin, line address rebuilt, the order FIFO of
+       slice numbers, north register
+   * - ``fill_response``
+     - north register with a skid entry, one 512-bit broadcast to all slices
+       with a valid for the slice at the head of the order FIFO, two landing
+       credits for each slice
+   * - ``writeback_merge``
+     - a one-entry input register for each slice, a registered 2:1 merge
+       above each column, a chain of registered 2:1 merges across the
+       columns from west to east, line address rebuilt, north register
+   * - ``sweep``
+     - line walker with record credits, record buffers, histogram, threshold
+       compare and hot-page extractor beside the write-back merge, hot-page
+       queue and north register
+   * - ``registers``
+     - APB slave in the ``apb_clk`` domain, a four-phase handshake to the
+       ``clk`` domain, where every register lives
+   * - wrappers
+     - ``clock_gate``, ``reset_sync``, ``bit_sync``
+
+.. list-table:: Slice (``counter_slice``)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ``request_queue``
+     - credit-based FIFO of eight requests; a request passes straight
+       through when the queue is empty, and adds to the tail entry when it
+       names the same counter
+   * - ``tag_lookup``
+     - tag SRAM read, 4-way compare, parity check, merge-entry match,
+       write-back buffer match and the decision, all in the cycle after the
+       tag SRAM read; dirty bits and pseudo-LRU state in flops; tag clear
+       after reset
+   * - ``merge_table``
+     - ``MERGE_ENTRIES`` entries: local line, kind (increment or sweep) and
+       state; the fill-order FIFO
+   * - ``counter_update``
+     - the increment amount, the read-modify-write of one sub-line, the
+       halving for the sweep, and each merge entry's 32 partial counts, all
+       beside the data SRAMs
+   * - ``fill_install``
+     - two landing buffers, victim choice and read-out, the sum of fill data
+       and partial counts, the four sub-line writes; the sweep-hit sequence
+   * - ``writeback_buffer``
+     - FIFO of two full lines (local line, 512 bits, sweep flag) toward the
+       top
+   * - ``tag_sram``, ``data_sram``
+     - wrappers of ``fakeram7_64x28`` and ``fakeram_256x128``
+
+Slice
+-----
+
+Ports
+~~~~~
+
+Every port of the slice is registered inside it, and the top registers its
+side too. Flow control across the edge is by credits: a sender holds a credit
+count, spends one for each transfer and gets one back for each freed entry.
+Pins are on the north edge, except scan on the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; synchronous active-low reset, registered in the top
+   * - ``req_valid``
+     - in
+     - 1
+     - a request; at most one per cycle, only with a credit
+   * - ``req_line``
+     - in
+     - 18
+     - local line (set = [5:0], tag = [17:6])
+   * - ``req_index``
+     - in
+     - 5
+     - counter index
+   * - ``req_reads``, ``req_writes``
+     - in
+     - 3 each
+     - read and write counts of the request (0 to 4 each)
+   * - ``req_sweep``
+     - in
+     - 1
+     - a sweep operation on the line; index and counts are 0
+   * - ``req_halve``
+     - in
+     - 1
+     - with ``req_sweep``: 1 halves the line, 0 writes it unchanged (a
+       snapshot sweep)
+   * - ``req_credit``
+     - out
+     - 1
+     - one pulse per request-queue entry freed; eight pulses after the tag
+       clear
+   * - ``fill_req_valid``, ``fill_req_line``
+     - out
+     - 1, 18
+     - fill request
+   * - ``fill_req_credit``
+     - in
+     - 1
+     - one pulse per top buffer entry freed; the slice starts with 2
+   * - ``fill_valid``, ``fill_data``
+     - in
+     - 1, 512
+     - the line for this slice's oldest outstanding fill
+   * - ``fill_credit``
+     - out
+     - 1
+     - one pulse per landing buffer freed; the top starts with 2 per slice
+   * - ``wb_valid``, ``wb_line``, ``wb_data``, ``wb_sweep``
+     - out
+     - 1, 18, 512, 1
+     - a line record; ``wb_sweep`` marks a sweep record
+   * - ``wb_credit``
+     - in
+     - 1
+     - one pulse per top input entry freed; the slice starts with 2
+   * - ``tag_error``
+     - out
+     - 1
+     - pulses when a tag word is read with bad parity
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan; ``scan_out`` is tied low in RTL and stitched after placement
+
+Requests
+~~~~~~~~
+
+A request names one counter and carries a read count and a write count. The
+frozen design adds reads plus writes. Both counts travel all the way to
+``counter_update``, so the amount can change there alone (see Late change).
+
+The request queue has eight entries of (sweep, halve, line, index, reads, writes)
+with 4-bit counts. An arriving increment is added to the tail entry if that
+entry names the same line and index, is not a sweep, has not been issued, and
+both sums stay within 15; its credit is then returned at once. Otherwise it
+takes a new entry. The head entry is issued to the tag lookup and stays in the
+queue until it commits. A request that waits is issued again (replayed), so
+every decision is made on tags and merge entries that are current.
+
+Pipeline
+~~~~~~~~
+
+Cycles are counted by the clock edge that ends them, from the edge at which
+the request is captured in the slice input register (edge 2 of the increment
+path in Budgets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - issue
+     - tag SRAM address presented (both tag SRAMs, the set); from the input
+       register when the queue is empty, else from the queue head
+   * - lookup
+     - tag words out of the SRAMs; parity, 4-way compare, merge-entry match,
+       write-back buffer match, ownership and resources checked; decision
+       registered in the compare register
+   * - read
+     - data SRAM of the hit way read at {set, index[4:3]}
+   * - write
+     - the counter selected by index[2:0] gets the saturating sum, and the
+       sub-line is written back
+
+A request is issued at most every second cycle, so a data SRAM alternates
+read and write slots and two hits to one sub-line need no bypass: the second
+read comes after the first write. Because the lookup of one request ends
+before the next is issued, at most one request is ever between issue and
+commit.
+
+The decision of the lookup is one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - decision
+     - when
+   * - hit
+     - an increment whose line is valid in a way that no sequence owns, or
+       a sweep operation whose line is valid and owned by nothing, with a
+       free write-back entry and the line sequencer idle (sweep hit)
+   * - merge
+     - an increment whose line has a merge entry that is not installing, and
+       whose partial count stays within 255
+   * - allocate
+     - a miss with a free merge entry, the line in neither the write-back
+       buffer nor the output register toward the top
+   * - wait
+     - anything else: the head is replayed two cycles later
+
+In detail, a request waits when its way is owned by an install or a sweep
+hit, when its merge entry is installing, when its partial count would
+overflow, when a miss finds every merge entry busy, when a miss finds its
+line still in the write-back buffer, or when a sweep operation finds a merge
+entry of its line.
+
+A hit sets the way's dirty bit and makes it most recent in the set's
+pseudo-LRU tree. A merge adds the amount to the entry's partial count of the
+counter. An allocation takes the lowest free merge entry, records the line and
+its kind, sets the partial count of the counter to the amount (the others to
+0) and queues a fill request.
+
+Tags, dirty bits and pseudo-LRU
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two 64x28 tag SRAMs hold ways 0-1 and 2-3, 14 bits a way: valid, 12-bit tag,
+and even parity over valid and tag. They are written only by an install and by
+the clear after reset. Dirty bits (64 x 4) and pseudo-LRU state (64 x 3) are
+flops, so two requests never write back stale words of one tag entry.
+
+A tag word with bad parity is counted as valid with the tag that it holds, and
+``tag_error`` pulses; the top keeps a sticky bit per slice.
+
+After ``rst_n`` the slice writes zero words into all 64 sets of both tag
+SRAMs, one set per cycle, then returns its eight request credits, one per
+cycle. It takes no request before.
+
+Merge entries and fills
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``MERGE_ENTRIES`` entries (12; see Sizes) each hold a local line, a kind
+(increment or sweep) and a state: waiting for the fill, landed, installing.
+``counter_update`` holds 32 partial counts of 8 bits for each entry.
+
+Fill requests leave in allocation order, through the slice's output register,
+with two credits for the top's buffer. A FIFO of entry numbers in that order
+tells which entry each fill belongs to, because fills for one slice return in
+order.
+
+Two landing buffers take the fills. The line sequencer of ``fill_install``
+handles them in arrival order, one at a time, and also runs the sweep hits, so
+that at most one sequence owns a way:
+
+Install of an increment entry, in cycles T0 to T10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - work
+   * - start
+     - needs a free write-back entry, which is reserved; the entry is
+       marked installing; no request is issued
+   * - T0
+     - tag read of the set
+   * - T1
+     - victim: the lowest invalid way, else the pseudo-LRU way; the way is
+       owned from here on
+   * - T2
+     - idle, for the data SRAM slots of a request committed before T1
+   * - T3 to T10
+     - read victim sub-line k, then write sub-line k of fill data plus
+       partial counts (saturating), for k = 0 to 3; a dirty victim's
+       sub-lines go into the reserved write-back entry
+   * - T10
+     - tag write (valid, new tag, parity); no request is issued; dirty bit
+       set, way made most recent, entry freed, landing buffer freed
+       (``fill_credit``), ownership released, the write-back entry released
+       if the victim was clean
+
+A fill of a sweep entry takes a free write-back entry, writes into it each
+sub-line of the fill halved (unless the entry is a snapshot's) and then added
+to the partial counts, marks it a
+sweep record, and frees the merge entry and the landing buffer. It touches
+neither the tags nor the data SRAMs, so a sweep never leaves a line in the
+cache.
+
+A sweep hit owns its way from its commit for eight slots: it reads each
+sub-line, writes it back halved and puts the halved sub-line into the reserved
+write-back entry. A snapshot's sweep hit writes nothing back to the data SRAM
+and copies the sub-lines unchanged. The dirty bit is cleared at the commit, so an increment
+after the sweep hit sets it again and is written back with the line later.
+
+Write-back buffer
+~~~~~~~~~~~~~~~~~
+
+Two line entries in FIFO order and the output register toward the top, with
+two credits. An entry is reserved when a sequence starts and is complete when
+its fourth sub-line is in. A record leaves in order, so a sweep record and a
+later victim record of one line reach the top in that order. A miss compares
+its line with both entries and the output register and waits while it finds
+it there. Once the record is in the top, the top's own hold keeps the fill
+request behind it.
+
+Top
+---
+
+Sample path
+~~~~~~~~~~~
+
+``sample_in`` registers each lane at the north edge (edge 0) into a two-entry
+skid buffer; ``sample<n>_ready`` is high while the buffer has a free entry and
+the ``clk`` domain is out of reset and has finished the tag clear.
+
+``steer`` looks at the head of each lane. It finds lanes whose pages are equal
+and lets the lowest of them lead: the leader's request carries the sum of the
+group's reads and writes, and the others leave with it. Each slice grants one
+request per cycle, round-robin over the four lanes and the sweep walker, and
+only with a credit. The chosen request is registered (edge 1) above its
+column and sent to the slice. A credit counter of eight per slice starts at 0
+and counts the slice's ``req_credit`` pulses.
+
+Fill path
+~~~~~~~~~
+
+``fill_request_merge`` keeps two entries for each slice and returns
+``fill_req_credit`` as they leave. Each entry notes how many of that slice's
+write-backs are inside the top when it arrives and counts them down as they
+leave on ``wb_*``; it may leave only at zero. A round-robin among the
+eligible slices fills the north register, and each accepted request pushes
+its slice number onto the order FIFO (96 entries, eight slices times twelve
+merge entries).
+
+``fill_response`` takes a response into a north register with one skid
+entry, and only while the order FIFO holds more requests than responses that
+are inside the top. It sends the line to all slices with ``fill_valid`` for
+the slice at the head of the order FIFO, when that slice has a landing credit.
+
+Write-back path
+~~~~~~~~~~~~~~~
+
+Each slice's record enters a one-entry register above its column (credit back
+when it leaves). A registered 2:1 round-robin merge above each column joins
+the near and far slice; a chain of registered 2:1 merges then joins the
+columns from west to east, so the widest point of the band carries one line.
+A path keeps its records in order. The line address is rebuilt before the
+north register. Sweep records are also copied into a free record buffer of
+the sweep unit.
+
+Sweep
+~~~~~
+
+The walker issues one sweep operation per line, through the same slice
+credits as samples, and keeps at most four outstanding: one for each record
+buffer. A record buffer is freed when its 32 counters have passed the
+histogram and the hot-page extractor, one counter per cycle. The extractor
+compares each with ``THRESHOLD`` and pushes a report into an eight-entry
+queue; a full queue stops the extractor, which stops the walker and nothing
+else.
+
+Registers
+~~~~~~~~~
+
+The APB slave captures an access and raises a request toward the ``clk``
+domain through a two-flop synchroniser. The ``clk`` side performs the read or
+write, holds the read data and raises the acknowledge, which returns through a
+synchroniser. The APB side then ends the access and drops the request, and the
+``clk`` side drops the acknowledge. Address, data and read data are held
+stable while they cross. The ``clk`` side's flops are cleared by ``rst_n``,
+so a pending access is performed after that reset ends.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - ``clk``
+     - 1.000 ns
+     - 10 ns
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+``rst_n`` and ``apb_rst_n`` are each synchronised in their own domain by a
+``reset_sync`` (asynchronous assertion, two-flop release), which ``scan_mode``
+bypasses. Every other flop has a synchronous reset, because ASAP7's scan flop
+has none. The ``clk`` reset reaches the slices through a registered fan-out.
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
+enable on ``scan_en``. Every wide register with a common load enable
+(landing buffers, write-back entries, the write-back merge, the fill
+register) is clocked through one.
+
+The modes are func and shift (``scan_en`` and ``scan_mode`` high, both clocks
+100 MHz). Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
+OCV, 30 ps setup and 8 ps hold uncertainty.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - per slice
+     - use
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.00
+     - 2
+     - tag ways 0-1 and 2-3, address set
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 4
+     - data, one way each, address {set, sub-line}
+
+Both have one port with chip enable and a whole-word write, pins on their
+west edge on M4, and only a typical Liberty view (about 218 ps from clock to
+output, 50 ps setup and hold), which timing derates by 10%. Figures that rest
+on these views are estimates. The project writes its own simulation model of
+each macro, because ``fakeram7_64x28`` ships without one and the shipped model
+of the other ORs a write into the old word.
+
+Budgets
+-------
+
+Increment latency
+~~~~~~~~~~~~~~~~~
+
+An increment to a cached line, without contention, in clock edges after the
+north-edge register captures it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - ``sample_in`` register
+   * - 1
+     - ``steer`` register (slice chosen, credit taken)
+   * - 2
+     - slice input register; tag SRAM address presented
+   * - 3
+     - tag SRAM read
+   * - 4
+     - compare register
+   * - 5
+     - data SRAM read
+   * - 6
+     - data SRAM write
+
+That is 6 of the 8 edges allowed. One more station above each column is left
+in reserve for the far row.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every crossing runs from a flop on one side to a flop on the other. The top's
+side holds up to 600 um of wire (repeated in the band, bare over the near row
+on M7), so it gets 650 ps of the 1,000 ps cycle and the slice gets the rest:
+every slice input and output has a budget of 650 ps outside the slice. The
+slice's 350 ps cover a flop's clock-to-output or setup (about 60 ps at SS),
+30 ps of uncertainty and an edge buffer.
+
+Throughput and sizes
+~~~~~~~~~~~~~~~~~~~~
+
+Eight slices that each start one request every two cycles absorb four per
+cycle. At the sustained three per cycle and a 10% miss rate, each slice sees
+0.0375 misses per cycle. The DRAM model answers a fill 150 cycles after
+accepting it; with the stations out and back and the install, a merge entry
+is busy about 165 cycles, so 6.2 entries are busy on average. A miss that
+finds no free entry stalls its slice's queue and then the lanes, so the tail
+of that distribution sets throughput: cycle models of the plan gave 2.35 to
+2.5 per cycle with eight entries and 3.0 with twelve. ``MERGE_ENTRIES`` is
+therefore 12, with an eight-entry request queue.
+
+Fills arrive at 0.30 per cycle for the whole engine. A slice's install takes
+eleven cycles, so two landing buffers let a slice take a fill about every six
+cycles; in-order responses then carry about 0.56 per cycle. Write-backs leave
+at up to 0.3 lines per cycle, against the one per cycle of the merge.
+
+Partial counts are 8 bits: the doubled amount of the late change (up to 45
+for one queue entry) still fits several times, and a count that would
+overflow makes its request wait for the install.
+
+Cells
+~~~~~
+
+The slice was estimated at 24,000 cells, and about 28,000 with twelve merge
+entries, of which merge entries and partial counts are about 40%. The top was
+estimated at 17,000, of which the write-back merge is about 7,500. SLVT cells
+are kept under 35%.
+
+Late change
+-----------
+
+After the design is frozen, writes will count twice. The frozen design adds
+reads plus writes in ``counter_update``, both to a cached counter and to a
+partial count. The change makes that amount reads plus twice the writes, in
+that one place beside the data SRAMs, where spare cells are placed for it.

@@ -229,7 +229,9 @@ different lanes, or of different cycles, reach one counter is free, because
 every increment is counted and the sum does not depend on the order.
 
 Samples of one cycle that name the same page are combined into one request, so
-a stream of accesses to one page is counted at up to four per cycle.
+a stream of accesses to one cached page is counted at up to four per cycle.
+While a page's line is being fetched, about 210 samples of one counter are
+held for it; further samples of that counter wait for the fill.
 
 ``sample<n>_ready`` is low while ``rst_n`` is asserted, and for about 80
 cycles after it is released, while every slice clears its tags.
@@ -248,8 +250,8 @@ not yet received. Responses carry no tag, so the DRAM controller must return
 them in request order, exactly one response for each request.
 
 ``fill_resp_ready`` is high only while at least one accepted request has no
-response yet, and while the slice that will take the next response has room
-for it. It is low while ``rst_n`` is asserted.
+response yet and the engine has room for the response. It is low while
+``rst_n`` is asserted.
 
 Write-backs
 -----------
@@ -339,8 +341,12 @@ find there.
 
 ``STATUS.BUSY`` is high from the start until the last line's record has passed
 the histogram and every hot report of the sweep has been queued. ``EPOCH``
-counts finished sweeps; a report carries ``EPOCH`` of the sweep that made it,
-in 22 bits. A write to ``CONTROL.START`` while a sweep runs is ignored. A held
+counts finished sweeps, so during a sweep it holds the number of sweeps
+finished before it, and a report carries that value in 22 bits. ``EPOCH``
+is incremented when ``BUSY`` falls. ``SWEEP_BASE``, ``SWEEP_COUNT`` and
+``KEEP`` are taken at the start, so writing them during a sweep affects only
+the next one. ``THRESHOLD`` is read as each counter is compared, so a write
+during a sweep applies to the counters compared after it. A write to ``CONTROL.START`` while a sweep runs is ignored. A held
 ``hot_ready`` slows the sweep and nothing else.
 
 Hot-page reports
@@ -386,7 +392,8 @@ nothing.
      - RO, W1C
      - 0
      - bit 0 ``BUSY`` (read only); bits [15:8] ``TAG_ERROR``, one sticky bit
-       per slice, set by a tag word read with bad parity, cleared by writing 1
+       per slice, set by a tag word read with bad parity, cleared by writing
+       1; a set and a clear in one cycle leave the bit set
    * - 0x00C
      - ``THRESHOLD``
      - RW
@@ -421,7 +428,11 @@ Resets
 ------
 
 Each reset clears only its own domain, and each is synchronised inside the
-engine, so it can be asserted and released at any time.
+engine, so it can be asserted and released at any time. A transfer counts
+only at a clock edge at which the reset of its domain is high. At the first
+edge after the reset is asserted, an output valid or ready of the engine can
+still be high; the transfer at that edge is void on both sides, and the
+DRAM controller's queue clear on ``rst_n`` must include it.
 
 ``rst_n`` alone:
 

@@ -123,6 +123,10 @@ Ports
 Every port of the slice is registered inside it, and the top registers its
 side too. Flow control across the edge is by credits: a sender holds a credit
 count, spends one for each transfer and gets one back for each freed entry.
+Every receiver has exactly as many entries as the sender starts with
+credits. A credit port carries one pulse per cycle, so a side that frees two
+entries in one cycle keeps the second credit pending and returns it in the
+next cycle.
 Pins are on the north edge, except scan on the south edge.
 
 .. list-table::
@@ -190,7 +194,7 @@ Pins are on the north edge, except scan on the south edge.
    * - ``wb_credit``
      - in
      - 1
-     - one pulse per top input entry freed; the slice starts with 2
+     - one pulse per top input entry freed; the slice starts with 1
    * - ``tag_error``
      - out
      - 1
@@ -211,8 +215,9 @@ The request queue has eight entries of (sweep, halve, line, index, reads, writes
 with 4-bit counts. An arriving increment is added to the tail entry if that
 entry names the same line and index, is not a sweep, has not been issued, and
 both sums stay within 15; its credit is then returned at once. Otherwise it
-takes a new entry. The head entry is issued to the tag lookup and stays in the
-queue until it commits. A request that waits is issued again (replayed), so
+takes a new entry. Only an entry that has never been issued takes a tail
+merge, so the counts of an issued entry are fixed. The head entry is issued
+to the tag lookup and stays in the queue until it commits. A request that waits is issued again (replayed), so
 every decision is made on tags and merge entries that are current.
 
 Pipeline
@@ -261,7 +266,7 @@ The decision of the lookup is one of these:
        free write-back entry and the line sequencer idle (sweep hit)
    * - merge
      - an increment whose line has a merge entry that is not installing, and
-       whose partial count stays within 255
+       whose partial count for the counter is at most 210
    * - allocate
      - a miss with a free merge entry, the line in neither the write-back
        buffer nor the output register toward the top
@@ -269,14 +274,16 @@ The decision of the lookup is one of these:
      - anything else: the head is replayed two cycles later
 
 In detail, a request waits when its way is owned by an install or a sweep
-hit, when its merge entry is installing, when its partial count would
-overflow, when a miss finds every merge entry busy, when a miss finds its
+hit, when its merge entry is installing, when its partial count is above 210, when a miss finds every merge entry busy, when a miss finds its
 line still in the write-back buffer, or when a sweep operation finds a merge
 entry of its line.
 
 A hit sets the way's dirty bit and makes it most recent in the set's
 pseudo-LRU tree. A merge adds the amount to the entry's partial count of the
-counter. An allocation takes the lowest free merge entry, records the line and
+counter at the end of the read cycle, so the next lookup, two cycles later,
+sees it. The limit of 210 leaves room for the largest amount of the late
+change (15 reads and 15 writes make 45), so the lookup does not depend on
+how the amount is formed. An allocation takes the lowest free merge entry, records the line and
 its kind, sets the partial count of the counter to the amount (the others to
 0) and queues a fill request.
 
@@ -299,7 +306,8 @@ Merge entries and fills
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``MERGE_ENTRIES`` entries (12; see Sizes) each hold a local line, a kind
-(increment or sweep) and a state: waiting for the fill, landed, installing.
+(increment, epoch sweep or snapshot sweep) and a state: waiting for the fill,
+landed, installing.
 ``counter_update`` holds 32 partial counts of 8 bits for each entry.
 
 Fill requests leave in allocation order, through the slice's output register,
@@ -311,38 +319,58 @@ Two landing buffers take the fills. The line sequencer of ``fill_install``
 handles them in arrival order, one at a time, and also runs the sweep hits, so
 that at most one sequence owns a way:
 
-Install of an increment entry, in cycles T0 to T10:
+Install of an increment entry, in cycles T0 to T10. A sequence owns the
+data SRAM of its way in every set, because one SRAM holds one way of all 64
+sets:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 22 22 44
 
    * - cycle
+     - tag port
+     - data SRAM of way w
      - work
-   * - start
-     - needs a free write-back entry, which is reserved; the entry is
-       marked installing; no request is issued
    * - T0
-     - tag read of the set
+     - install reads the set
+     - a request looked up before T0 may read
+     - needs a free write-back entry, which is reserved; the merge entry is
+       marked installing; no request is issued
    * - T1
-     - victim: the lowest invalid way, else the pseudo-LRU way; the way is
-       owned from here on
+     - free (no lookup, since nothing was issued in T0)
+     - that request may write
+     - victim: the lowest invalid way, else the pseudo-LRU way; the dirty
+       bits read here include the request looked up in T0; ownership of
+       way w is registered at the end of T1
    * - T2
-     - idle, for the data SRAM slots of a request committed before T1
+     - requests may be issued from T1 on
+     - that request's write slot when it was looked up in T0
+     - nothing
    * - T3 to T10
+     - requests
+     - the install
      - read victim sub-line k, then write sub-line k of fill data plus
        partial counts (saturating), for k = 0 to 3; a dirty victim's
        sub-lines go into the reserved write-back entry
    * - T10
-     - tag write (valid, new tag, parity); no request is issued; dirty bit
-       set, way made most recent, entry freed, landing buffer freed
-       (``fill_credit``), ownership released, the write-back entry released
-       if the victim was clean
+     - install writes the tag (valid, new tag, parity); no request is issued
+     - the install
+     - dirty bit set, way made most recent; at the end of T10 the merge
+       entry and the landing buffer are freed (``fill_credit``), ownership
+       is released, and the write-back entry is released if the victim was
+       clean
 
-A fill of a sweep entry takes a free write-back entry, writes into it each
-sub-line of the fill halved (unless the entry is a snapshot's) and then added
-to the partial counts, marks it a
-sweep record, and frees the merge entry and the landing buffer. It touches
+Lookups from T2 up to and including T10 see the ownership and the
+installing mark, so a request issued in T9, which looks up the old tags in
+T10, waits for either reason and looks up again after the new tag is
+written.
+
+A fill of a sweep entry is a sequence too. At its start it reserves a free
+write-back entry and marks the merge entry installing, so that a request to
+the line waits from then on. In the next four cycles it writes into the
+write-back entry each sub-line of the fill, halved unless the entry is a
+snapshot's, plus the partial counts, marks it a sweep record, and at the end
+frees the merge entry and the landing buffer. It touches
 neither the tags nor the data SRAMs, so a sweep never leaves a line in the
 cache.
 
@@ -356,7 +384,7 @@ Write-back buffer
 ~~~~~~~~~~~~~~~~~
 
 Two line entries in FIFO order and the output register toward the top, with
-two credits. An entry is reserved when a sequence starts and is complete when
+one credit for the top's one-entry input register. An entry is reserved when a sequence starts and is complete when
 its fourth sub-line is in. A record leaves in order, so a sweep record and a
 later victim record of one line reach the top in that order. A miss compares
 its line with both entries and the output register and waits while it finds
@@ -386,15 +414,19 @@ Fill path
 
 ``fill_request_merge`` keeps two entries for each slice and returns
 ``fill_req_credit`` as they leave. Each entry notes how many of that slice's
-write-backs are inside the top when it arrives and counts them down as they
-leave on ``wb_*``; it may leave only at zero. A round-robin among the
+write-backs are inside the top at the end of the cycle in which it arrives,
+counting a record that arrives in that cycle and not one that leaves on
+``wb_*`` in it. The entry counts them down as they leave and may leave only
+at zero. Records of a slice leave in order, so the count-down always
+reaches the records that were there first. A round-robin among the
 eligible slices fills the north register, and each accepted request pushes
 its slice number onto the order FIFO (96 entries, eight slices times twelve
 merge entries).
 
 ``fill_response`` takes a response into a north register with one skid
 entry, and only while the order FIFO holds more requests than responses that
-are inside the top. It sends the line to all slices with ``fill_valid`` for
+are inside the top. It does not wait for the slice that takes the response
+to have room: a response waits in the top instead. It sends the line to all slices with ``fill_valid`` for
 the slice at the head of the order FIFO, when that slice has a landing credit.
 
 Write-back path
@@ -411,9 +443,11 @@ the sweep unit.
 Sweep
 ~~~~~
 
-The walker issues one sweep operation per line, through the same slice
-credits as samples, and keeps at most four outstanding: one for each record
-buffer. A record buffer is freed when its 32 counters have passed the
+The walker copies ``SWEEP_BASE``, ``SWEEP_COUNT``, ``KEEP`` and ``EPOCH`` at
+the start, so later writes to those registers take effect at the next start.
+``THRESHOLD`` is read as each counter is compared. The walker issues one
+sweep operation per line, through the same slice credits as samples, and
+keeps at most four outstanding: one for each record buffer. A record buffer is freed when its 32 counters have passed the
 histogram and the hot-page extractor, one counter per cycle. The extractor
 compares each with ``THRESHOLD`` and pushes a report into an eight-entry
 queue; a full queue stops the extractor, which stops the walker and nothing
@@ -541,14 +575,34 @@ of that distribution sets throughput: cycle models of the plan gave 2.35 to
 2.5 per cycle with eight entries and 3.0 with twelve. ``MERGE_ENTRIES`` is
 therefore 12, with an eight-entry request queue.
 
-Fills arrive at 0.30 per cycle for the whole engine. A slice's install takes
-eleven cycles, so two landing buffers let a slice take a fill about every six
-cycles; in-order responses then carry about 0.56 per cycle. Write-backs leave
-at up to 0.3 lines per cycle, against the one per cycle of the merge.
+Fills arrive at 0.30 per cycle for the whole engine. A slice's line
+sequencer is serial and an install takes eleven cycles, so one slice installs
+at most one line every eleven or twelve cycles, and its two landing buffers
+cover the credit's round trip. Because responses are delivered in order, a
+response for a slice whose buffers are both full holds up the others. The
+plan's estimate of 0.56 fills per cycle assumed that two buffers double the
+rate; a cycle model of the specification review puts the in-order limit
+nearer 0.35 per cycle, which is still above the demand but close to it.
+The workload run measures the result. Write-backs leave at up to 0.3 lines
+per cycle, against the one per cycle of the merge.
 
-Partial counts are 8 bits: the doubled amount of the late change (up to 45
-for one queue entry) still fits several times, and a count that would
-overflow makes its request wait for the install.
+The same review found that an install also blocks the hits to its way for
+about nine cycles, and its cycle model put the saturated throughput at 2.3
+to 2.5 per cycle with that wait, against 2.9 without it. The workload run
+decides whether the sequence must yield data SRAM slots to requests.
+
+Partial counts are 8 bits. A merge is taken only while the partial count is
+at most 210, so the largest amount of the late change (45) still fits, and a
+request that finds a higher count waits for the install. A page whose line
+misses can therefore be counted only about 210 times before its fill
+returns, so a stream of one page at four per cycle stalls for part of a fill
+latency when its line is not cached.
+
+A sweep operation that misses holds its record buffer for a fill latency,
+about 200 cycles from issue to the end of the histogram, so four operations
+outstanding sweep about one line in 50 cycles when every line misses: about
+0.1 s for all 2M lines at 1.0 GHz. Lines that hit go at the rate of the
+histogram, one line in 32 cycles for each record buffer in use.
 
 Cells
 ~~~~~

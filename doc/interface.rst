@@ -364,7 +364,8 @@ The APB slave takes 32-bit accesses at word addresses. Each access is carried
 to the ``clk`` domain and back, so it takes about eight ``apb_clk`` cycles.
 Every register lives in the ``clk`` domain. An access to an address not listed
 ends with ``apb_pslverr`` high; a read then returns 0 and a write changes
-nothing.
+nothing. A write to a read-only register is ignored and ends without an
+error.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +409,8 @@ nothing.
      - ``SWEEP_COUNT``
      - RW
      - 0
-     - bits [21:0]: number of lines, 0 to 2,097,152
+     - bits [21:0]: number of lines, 0 to 2,097,152; a larger value wraps
+       round the region and visits lines again
    * - 0x018
      - ``EPOCH``
      - RO
@@ -418,8 +420,8 @@ nothing.
      - ``HIST<k>``
      - RO
      - 0
-     - histogram bin *k* (0 to 15) of the current or last sweep, 32 bits,
-       saturating; cleared by ``CONTROL.START``
+     - histogram bin *k* (0 to 15) of the current or last sweep; cleared by
+       ``CONTROL.START``; a sweep of the whole region can't overflow it
 
 With the reset value of ``THRESHOLD`` no page is reported. A sweep of
 ``SWEEP_COUNT`` 0 ends at once and increments ``EPOCH``.

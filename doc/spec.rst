@@ -295,11 +295,12 @@ and even parity over valid and tag. They are written only by an install and by
 the clear after reset. Dirty bits (64 x 4) and pseudo-LRU state (64 x 3) are
 flops, so two requests never write back stale words of one tag entry.
 
-A tag word with bad parity is counted as valid with the tag that it holds, and
-``tag_error`` pulses; the top keeps a sticky bit per slice.
+A tag word with bad parity, read by a lookup or by an install's victim
+read, is counted as valid with the tag that it holds, and ``tag_error``
+pulses; the top keeps a sticky bit per slice.
 
-After ``rst_n`` the slice writes zero words into all 64 sets of both tag
-SRAMs, one set per cycle, then returns its eight request credits, one per
+The slice registers ``rst_n`` once more before use. After the reset the
+slice writes zero words into all 64 sets of both tag SRAMs, one set per cycle, then returns its eight request credits, one per
 cycle. It takes no request before.
 
 Merge entries and fills
@@ -333,19 +334,20 @@ sets:
      - work
    * - T0
      - install reads the set
-     - a request looked up before T0 may read
-     - needs a free write-back entry, which is reserved; the merge entry is
-       marked installing; no request is issued
+     - a request looked up in the cycle before T0 may read
+     - starts only in a cycle with no lookup; needs a free write-back entry,
+       which is reserved; the merge entry is marked installing; no request
+       is issued
    * - T1
      - free (no lookup, since nothing was issued in T0)
      - that request may write
      - victim: the lowest invalid way, else the pseudo-LRU way; the dirty
-       bits read here include the request looked up in T0; ownership of
-       way w is registered at the end of T1
+       bits read here include every committed request; ownership of way w
+       is registered at the end of T1
    * - T2
      - requests may be issued from T1 on
-     - that request's write slot when it was looked up in T0
-     - nothing
+     - spare
+     - nothing; kept so that the data slots start on a fixed step
    * - T3 to T10
      - requests
      - the install
@@ -359,6 +361,12 @@ sets:
        entry and the landing buffer are freed (``fill_credit``), ownership
        is released, and the write-back entry is released if the victim was
        clean
+
+A sweep hit commits straight into step T3 and owns its way until T10; it
+leaves the pseudo-LRU state alone. When an install ends and a hit in the same
+set commits in the same cycle, the hit's way is made most recent. The
+merge entry has only two states besides free: waiting and installing. Each
+landing buffer records the number of its entry.
 
 Lookups from T2 up to and including T10 see the ownership and the
 installing mark, so a request issued in T9, which looks up the old tags in

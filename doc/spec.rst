@@ -445,8 +445,11 @@ when it leaves). A registered 2:1 round-robin merge above each column joins
 the near and far slice; a chain of registered 2:1 merges then joins the
 columns from west to east, so the widest point of the band carries one line.
 A path keeps its records in order. The line address is rebuilt before the
-north register. Sweep records are also copied into a free record buffer of
-the sweep unit.
+column merge, and the slice number travels with the record. The last merge
+of the chain writes straight into the north register, which has one skid
+entry so that ``wb_ready`` stops there; the fill-request north register has
+one too. Sweep records are copied into a free record buffer of the sweep
+unit as they enter the north register.
 
 Sweep
 ~~~~~
@@ -456,7 +459,9 @@ the start, so later writes to those registers take effect at the next start.
 ``THRESHOLD`` is read as each counter is compared. The walker issues one
 sweep operation per line, through the same slice credits as samples, and
 keeps at most four outstanding: one for each record buffer. A record buffer is freed when its 32 counters have passed the
-histogram and the hot-page extractor, one counter per cycle. The extractor
+histogram and the hot-page extractor, one counter per cycle (33 cycles a
+buffer). The histogram bins are 27 bits, enough for every counter of the
+region, and are read as 32-bit registers. The extractor
 compares each with ``THRESHOLD`` and pushes a report into an eight-entry
 queue; a full queue stops the extractor, which stops the walker and nothing
 else.
@@ -491,7 +496,10 @@ Clocks, resets and modes
 ``rst_n`` and ``apb_rst_n`` are each synchronised in their own domain by a
 ``reset_sync`` (asynchronous assertion, two-flop release), which ``scan_mode``
 bypasses. Every other flop has a synchronous reset, because ASAP7's scan flop
-has none. The ``clk`` reset reaches the slices through a registered fan-out.
+has none. The top's own logic takes the synchroniser's output directly, so
+its north-edge valids and readies fall at the first edge of the reset. Each
+slice gets a registered copy and registers it again, so the slices enter and
+leave reset two cycles after the top.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
 enable on ``scan_en``. Every wide register with a common load enable
@@ -616,9 +624,17 @@ Cells
 ~~~~~
 
 The slice was estimated at 24,000 cells, and about 28,000 with twelve merge
-entries, of which merge entries and partial counts are about 40%. The top was
-estimated at 17,000, of which the write-back merge is about 7,500. SLVT cells
-are kept under 35%.
+entries, of which merge entries and partial counts are about 40%. The first
+synthesis gave 25,821 cells with twelve entries (7,175 flops, 3,072 of them
+partial counts), so ``MERGE_ENTRIES`` stays at 12, the largest setting
+allowed, which the throughput needs.
+
+The top was estimated at 17,000 cells, of which the write-back merge was
+to be about 7,500. That estimate cannot hold: the merge's registers alone
+are about 8,500 flops (eight input entries, four column merges, three chain
+stages and the north register with its skid, each over 530 bits). Its first
+synthesis gave 30,749 cells, 14,168 of them in the write-back merge, within
+the sign-off bound of 51,000. SLVT cells are kept under 35%.
 
 Late change
 -----------

@@ -1,0 +1,101 @@
+{
+  "top": "counter_slice",
+  "files": [
+    "rtl/common/clock_gate.v",
+    "rtl/slice/tag_sram.v",
+    "rtl/slice/data_sram.v",
+    "rtl/slice/request_queue.v",
+    "rtl/slice/tag_lookup.v",
+    "rtl/slice/merge_table.v",
+    "rtl/slice/counter_update.v",
+    "rtl/slice/fill_install.v",
+    "rtl/slice/writeback_buffer.v",
+    "rtl/slice/counter_slice.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "counter_engine_tb",
+    "files": [
+      "rtl/common/reset_sync.v",
+      "rtl/common/bit_sync.v",
+      "rtl/top/slice_hash.v",
+      "rtl/top/line_rebuild.v",
+      "rtl/top/round_robin.v",
+      "rtl/top/sample_lane.v",
+      "rtl/top/sample_in.v",
+      "rtl/top/steer.v",
+      "rtl/top/order_fifo.v",
+      "rtl/top/fill_request_buffer.v",
+      "rtl/top/fill_request_merge.v",
+      "rtl/top/fill_response.v",
+      "rtl/top/writeback_input.v",
+      "rtl/top/merge_stage.v",
+      "rtl/top/writeback_merge.v",
+      "rtl/top/sweep_walker.v",
+      "rtl/top/record_buffer.v",
+      "rtl/top/hot_page_extractor.v",
+      "rtl/top/hot_queue.v",
+      "rtl/top/histogram.v",
+      "rtl/top/sweep.v",
+      "rtl/top/apb_slave.v",
+      "rtl/top/registers.v",
+      "rtl/top/counter_engine.v",
+      "tb/counter_model.sv",
+      "tb/sample_driver.sv",
+      "tb/dram_model.sv",
+      "tb/apb_master.sv",
+      "tb/port_checker.sv",
+      "tb/counter_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=basic +seed=1",
+      "+test=tag_word +seed=2",
+      "+test=sweep +seed=3",
+      "+test=hot_hold +seed=4",
+      "+test=one_page +seed=5",
+      "+test=dram_stall +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10",
+      "+test=workload +seed=11"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/counter_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/counter_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

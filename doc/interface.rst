@@ -282,6 +282,9 @@ The DRAM controller must keep these rules:
   from one queue in order can deadlock.
 - Asserting ``rst_n`` also clears the controller's queues toward the engine,
   so that no response to a request from before the reset arrives after it.
+  Write-backs that the controller has accepted are still written.
+- A fill of a line is not served while a write-back of that line that was
+  accepted before it is still queued.
 
 Collisions
 ~~~~~~~~~~

@@ -362,7 +362,9 @@ sets:
        is released, and the write-back entry is released if the victim was
        clean
 
-A sweep hit commits straight into step T3 and owns its way until T10; it
+When a fill could start in the cycle in which a sweep hit is decided, the
+fill starts and the sweep operation waits. A sweep hit commits straight into
+step T3 and owns its way until T10; it
 leaves the pseudo-LRU state alone. When an install ends and a hit in the same
 set commits in the same cycle, the hit's way is made most recent. The
 merge entry has only two states besides free: waiting and installing. Each
@@ -643,3 +645,27 @@ After the design is frozen, writes will count twice. The frozen design adds
 reads plus writes in ``counter_update``, both to a cached counter and to a
 partial count. The change makes that amount reads plus twice the writes, in
 that one place beside the data SRAMs, where spare cells are placed for it.
+
+Verification
+------------
+
+The slice's protocol and its pipeline were model-checked in Murphi before
+the slice RTL was written, at the smallest size at which requests collide:
+one set of two ways and three lines, two merge entries, two landing buffers
+and one write-back entry for the pipeline, and one slice with four merge
+entries and single-entry DRAM queues for the messages. Both hold every
+increment exactly once, each sweep's halving exactly once, the order of
+write-backs of a line and a fill after its write-backs, and both can always
+return to idle. Each rule of this specification that a model found
+necessary has a run with the rule switched off, which fails: the replay of a
+waiting request, ownership by a sweep hit, dirty bits in flops, no issue in
+T0, the partial add in the read cycle, the wait after a sweep fill starts,
+the top's fill hold, the DRAM controller's separate write-back path and its
+clear on ``rst_n``. What the models leave out (a second slice, the sweep
+unit, request credits, amounts other than one, the tag clear) is listed in
+*Protocol and pipeline models*.
+
+The testbench at the top is self-checking against a reference model of the
+counters, the histogram and the hot reports, written from the interface
+document. Its runs and what each covers are listed in *Testbench of the
+access-counter engine*.

@@ -1,0 +1,2 @@
+# The run ends on a joined grid; cells are not placed yet.
+check_run {power_grid}

@@ -1,0 +1,204 @@
+# Access-counter engine build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+THREADS := 8
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_TAGS := L R SL
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACROS := fakeram_256x128 fakeram7_64x28
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+
+# $(call cell_libs,corner): the cell Liberty files of every threshold, LVT first
+cell_libs = $(foreach vt,LVT RVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBS_SS := $(call cell_libs,SS)
+LIBS_TT := $(call cell_libs,TT)
+LIBS_FF := $(call cell_libs,FF)
+
+# Cells kept out of synthesis and repair. The fractional sizes crowd the pins on
+# M1, and DFFHQx4 has no scan twin. Scan flops and clock gates come in by the
+# floorplan's swap and by the RTL.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Port budgets in the constraints come from the sign-off's helper.
+SIGNOFF_SDC_DIR := /opt/signoff
+
+include tools/tools.mk
+
+# Content stamps. A stage reruns when the bytes of its inputs or its settings
+# change, never because a checkout touched their dates.
+# $(call stamp,input files,settings)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Layout scripts read these.
+export PLATFORM_DIR TECH_LEF THREADS FLOW_HOOKS
+export CELL_LEFS := $(CELL_LEFS)
+export MACRO_LEFS := $(MACRO_LEFS)
+export FLOW_LIBS_SS := $(LIBS_SS) $(MACRO_LIBS)
+export FLOW_LIBS_TT := $(LIBS_TT) $(MACRO_LIBS)
+export FLOW_LIBS_FF := $(LIBS_FF) $(MACRO_LIBS)
+export DONT_USE := $(DONT_USE)
+
+# ---------------------------------------------------------------------------
+# counter_slice
+
+SLICE := counter_slice
+SLICE_DIR := $(BUILD)/slice
+SLICE_FILELIST := rtl/slice.f
+SLICE_SDC := constraints/counter_slice.sdc
+SLICE_SOURCES = $(shell sed -e 's@#.*@@' -e 's@//.*@@' -e '/^[+-]/d' $(SLICE_FILELIST) 2>/dev/null)
+SLICE_BLACKBOXES := $(MACROS)
+SLICE_SETTINGS := flow/slice/settings.tcl
+SLICE_LAYOUT_ENV = SLICE_SDC=$(SLICE_SDC) SLICE_DIR=$(SLICE_DIR)
+
+.PHONY: synth-slice floorplan-slice place-slice slice-abstract picture-slice check-floorplan-slice clean-slice
+
+synth-slice: $(SLICE_DIR)/synth.v $(SLICE_DIR)/synth_counts.rpt
+floorplan-slice: $(SLICE_DIR)/floorplan.odb
+place-slice: $(SLICE_DIR)/place.odb
+slice-abstract: $(SLICE_DIR)/$(SLICE).lef
+picture-slice: $(SLICE_DIR)/place.png
+
+# Synthesis, with the cell counts and the SLVT share, which must stay at or
+# under 35% of the cells
+$(SLICE_DIR)/synth.stamp: FORCE
+	$(call stamp,$(SLICE_FILELIST) $(SLICE_SOURCES) $(SLICE_SDC) $(SYNTH_INPUTS) flow/common/cell_counts.tcl,$(SYNTH_VERSION) $(DONT_USE) $(MACROS))
+
+$(SLICE_DIR)/synth.v $(SLICE_DIR)/synth_counts.rpt &: $(SLICE_DIR)/synth.stamp
+	$(call synthesize,$(SLICE),$(SLICE_FILELIST),$(SLICE_SDC),$(SLICE_DIR),$(SLICE_BLACKBOXES),)
+	tclsh flow/common/cell_counts.tcl $(SLICE_DIR)/synth.v 35 > $(SLICE_DIR)/synth_counts.rpt \
+	  || { cat $(SLICE_DIR)/synth_counts.rpt; exit 1; }
+	sed -n '2,13p;$$p' $(SLICE_DIR)/synth_counts.rpt
+
+# Floorplan: outline, macros, taps, pins, power grid and scan flops
+SLICE_FLOORPLAN_SCRIPTS := flow/slice/floorplan.tcl flow/slice/power_grid.tcl flow/common/scan_swap.tcl $(SLICE_SETTINGS)
+
+$(SLICE_DIR)/floorplan.stamp: FORCE $(SLICE_DIR)/synth.v
+	$(call stamp,$(SLICE_DIR)/synth.v $(SLICE_SDC) $(SLICE_FLOORPLAN_SCRIPTS) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) $(CELL_LEFS) $(MACRO_LEFS) $(TECH_LEF),$(PNR_VERSION))
+
+$(SLICE_DIR)/floorplan.odb $(SLICE_DIR)/floorplan.def &: $(SLICE_DIR)/floorplan.stamp
+	$(SLICE_LAYOUT_ENV) $(call layout,flow/slice/floorplan.tcl,$(SLICE_DIR)/floorplan.log)
+
+# Placement, scan stitching and placed timing
+SLICE_PLACE_SCRIPTS := flow/slice/place.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl $(SLICE_SETTINGS)
+
+$(SLICE_DIR)/place.stamp: FORCE $(SLICE_DIR)/floorplan.odb
+	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) $(SLICE_PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place*.tcl),$(PNR_VERSION))
+
+$(SLICE_DIR)/place.odb $(SLICE_DIR)/place.def &: $(SLICE_DIR)/place.stamp
+	$(SLICE_LAYOUT_ENV) $(call layout,flow/slice/place.tcl,$(SLICE_DIR)/place.log)
+	grep -A3 '^Placed timing' $(SLICE_DIR)/place_timing.rpt
+
+# Abstract for the top
+$(SLICE_DIR)/abstract.stamp: FORCE $(SLICE_DIR)/place.odb
+	$(call stamp,$(SLICE_DIR)/place.odb flow/slice/abstract.tcl,$(PNR_VERSION))
+
+$(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/abstract.stamp
+	$(SLICE_LAYOUT_ENV) $(call layout_script,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract.log)
+
+# Picture, drawn by OpenROAD from the DEF
+$(SLICE_DIR)/picture.stamp: FORCE $(SLICE_DIR)/place.def
+	$(call stamp,$(SLICE_DIR)/place.def flow/common/picture.tcl,$(shell openroad -version 2>/dev/null))
+
+$(SLICE_DIR)/place.png: $(SLICE_DIR)/picture.stamp
+	PICTURE_DEF=$(SLICE_DIR)/place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(SLICE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/picture.log; exit 1; }
+	test -s $@
+
+# Floorplan and scan targets on the placed slice
+check-floorplan-slice: $(SLICE_DIR)/place.odb
+	CHECK_DB=$< $(SLICE_LAYOUT_ENV) $(call layout_script,scripts/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.log)
+	grep -E '^(PASS|FAIL|check_floorplan)' $(SLICE_DIR)/check_floorplan.log
+
+clean-slice:
+	rm -rf $(SLICE_DIR)
+
+# ---------------------------------------------------------------------------
+# counter_engine, with the slices as hardened blocks
+
+TOP := counter_engine
+TOP_DIR := $(BUILD)/top
+TOP_FILELIST := rtl/top.f
+TOP_SDC := constraints/counter_engine.sdc
+TOP_SOURCES = $(shell sed -e 's@#.*@@' -e 's@//.*@@' -e '/^[+-]/d' $(TOP_FILELIST) 2>/dev/null)
+TOP_SETTINGS := flow/top/settings.tcl
+SLICE_LEF := $(SLICE_DIR)/$(SLICE).lef
+SLICE_LIB_SS := $(SLICE_DIR)/$(SLICE)_ss.lib
+TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS)
+
+# Until the slice has a timing view, its abstract has no Liberty cell, which the
+# layout stages let pass.
+TOP_LAYOUT_ALLOW = $(if $(wildcard $(SLICE_LIB_SS)),,ORD-2011:counter_slice)
+
+.PHONY: synth-top floorplan-top place-top picture-top clean-top
+
+synth-top: $(TOP_DIR)/synth.v $(TOP_DIR)/synth_counts.rpt
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top: $(TOP_DIR)/place.odb
+picture-top: $(TOP_DIR)/place.png
+
+# Synthesis. The slice stays a black box, timed by its view once there is one.
+$(TOP_DIR)/synth.v $(TOP_DIR)/synth_counts.rpt: SYNTH_EXTRA_LIBS = $(wildcard $(SLICE_LIB_SS))
+
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call stamp,$(TOP_FILELIST) $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_INPUTS) $(wildcard $(SLICE_LIB_SS)) flow/common/cell_counts.tcl,$(SYNTH_VERSION) $(DONT_USE) $(MACROS) $(SLICE))
+
+$(TOP_DIR)/synth.v $(TOP_DIR)/synth_counts.rpt &: $(TOP_DIR)/synth.stamp
+	$(call synthesize,$(TOP),$(TOP_FILELIST),$(TOP_SDC),$(TOP_DIR),$(MACROS) $(SLICE),)
+	tclsh flow/common/cell_counts.tcl $(TOP_DIR)/synth.v 35 $(SLICE) > $(TOP_DIR)/synth_counts.rpt \
+	  || { cat $(TOP_DIR)/synth_counts.rpt; exit 1; }
+	sed -n '2,14p;$$p' $(TOP_DIR)/synth_counts.rpt
+
+# Floorplan
+TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/power_grid.tcl flow/top/strip.tcl flow/common/scan_swap.tcl $(TOP_SETTINGS)
+
+$(TOP_DIR)/floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(SLICE_LEF)
+	$(call stamp,$(TOP_DIR)/synth.v $(SLICE_LEF) $(wildcard $(SLICE_LIB_SS)) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) $(CELL_LEFS) $(MACRO_LEFS) $(TECH_LEF),$(PNR_VERSION))
+
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log,$(TOP_LAYOUT_ALLOW))
+
+# Placement
+TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/strip.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl $(TOP_SETTINGS)
+
+$(TOP_DIR)/place.stamp: FORCE $(TOP_DIR)/floorplan.odb
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(wildcard $(SLICE_LIB_SS)) $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place*.tcl),$(PNR_VERSION))
+
+$(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP_DIR)/place.log,$(TOP_LAYOUT_ALLOW))
+
+# Picture
+$(TOP_DIR)/picture.stamp: FORCE $(TOP_DIR)/place.def $(SLICE_LEF)
+	$(call stamp,$(TOP_DIR)/place.def $(SLICE_LEF) flow/top/picture.tcl,$(shell openroad -version 2>/dev/null))
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/picture.stamp
+	PICTURE_DEF=$(TOP_DIR)/place.def PICTURE_FILE=$@ SLICE_LEF=$(SLICE_LEF) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+	test -s $@
+
+clean-top:
+	rm -rf $(TOP_DIR)

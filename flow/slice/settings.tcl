@@ -1,0 +1,62 @@
+# counter_slice layout settings by stage (um unless named otherwise)
+
+# Floorplan
+set die_width 140.832
+set die_height 158.76
+set core_margin_x 1.296
+set core_margin_y 2.16
+set site asap7sc7p5t
+
+# Macros sit on a grid that keeps their M4 pins on tracks and their edges on
+# sites and rows. Data SRAMs go west to east in name order (ways 0 to 3), and
+# the tag SRAM of ways 0 and 1 goes west.
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set macro_halo 2.16
+set data_sram fakeram_256x128
+set tag_sram fakeram7_64x28
+set data_sram_order {}
+set tag_sram_order {*u_tag_low.* *u_tag_high.*}
+set data_back_gap 0.864
+set tag_gap 16.848
+set tag_rise 12.96
+
+# Taps. The kit allows 30 um from any cell to a tap.
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins. Signal pins go west to east on the north edge in this order, buses
+# from bit 0 up; scan pins go on the south edge below the two logic columns.
+set pin_layer M5
+set pin_length 0.384
+set pin_clearance 0.048
+set north_pins {
+    clk rst_n
+    req_valid req_line req_index req_reads req_writes req_sweep req_halve req_credit
+    fill_req_valid fill_req_line fill_req_credit
+    fill_valid fill_data fill_credit
+    wb_valid wb_line wb_sweep wb_data wb_credit
+    tag_error
+}
+set south_pins_west {scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+set south_pins_east {scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+set south_pin_pitch 1.536
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set supply_pin_layer M6
+
+# Placement
+set place_density 0.60
+
+# Scan: chains of each clock, by index of scan_in and scan_out
+set scan_chains {clk {0 1 2 3}}
+set scan_band 4.32
+set scan_sync_first {}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+set clock_routing_layers M4-M6

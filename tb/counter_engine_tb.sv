@@ -1,0 +1,1331 @@
+// Self-checking testbench of counter_engine
+`timescale 1ns/1ps
+
+module counter_engine_tb;
+  import counter_model_pkg::*;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] THRESHOLD = 12'h00C;
+  localparam logic [11:0] SWEEP_BASE = 12'h010;
+  localparam logic [11:0] SWEEP_COUNT = 12'h014;
+  localparam logic [11:0] EPOCH = 12'h018;
+  localparam logic [11:0] HIST = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h4143_0001;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  // APB at 100 MHz, off any integer ratio to clk and shifted against it
+  real apb_period_ns = 10.03;
+  real apb_phase_ns = 3.71;
+  logic clk = 0;
+  logic apb_clk = 0;
+  logic rst_n = 0;
+  logic apb_rst_n = 0;
+
+  string test_name = "basic";
+  int unsigned seed = 1;
+  longint unsigned cycle = 0;
+  longint unsigned watchdog_cycles = 300000;
+
+  // engine ports
+  logic         hot_valid;
+  logic         hot_ready = 0;
+  logic [63:0]  hot_data;
+  logic [3:0]   sample_valid;
+  logic [3:0]   sample_ready;
+  logic [25:0]  sample_page [4];
+  logic [3:0]   sample_write;
+  logic         fill_req_valid;
+  logic         fill_req_ready;
+  logic [20:0]  fill_req_addr;
+  logic         fill_resp_valid;
+  logic         fill_resp_ready;
+  logic [511:0] fill_resp_data;
+  logic         wb_valid;
+  logic         wb_ready;
+  logic [20:0]  wb_addr;
+  logic [511:0] wb_data;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [36:0]  scan_out;
+
+  counter_engine dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .apb_clk         (apb_clk),
+    .apb_rst_n       (apb_rst_n),
+    .hot_valid       (hot_valid),
+    .hot_ready       (hot_ready),
+    .hot_data        (hot_data),
+    .sample0_valid   (sample_valid[0]),
+    .sample0_ready   (sample_ready[0]),
+    .sample0_page    (sample_page[0]),
+    .sample0_write   (sample_write[0]),
+    .sample1_valid   (sample_valid[1]),
+    .sample1_ready   (sample_ready[1]),
+    .sample1_page    (sample_page[1]),
+    .sample1_write   (sample_write[1]),
+    .sample2_valid   (sample_valid[2]),
+    .sample2_ready   (sample_ready[2]),
+    .sample2_page    (sample_page[2]),
+    .sample2_write   (sample_write[2]),
+    .sample3_valid   (sample_valid[3]),
+    .sample3_ready   (sample_ready[3]),
+    .sample3_page    (sample_page[3]),
+    .sample3_write   (sample_write[3]),
+    .fill_req_valid  (fill_req_valid),
+    .fill_req_ready  (fill_req_ready),
+    .fill_req_addr   (fill_req_addr),
+    .fill_resp_valid (fill_resp_valid),
+    .fill_resp_ready (fill_resp_ready),
+    .fill_resp_data  (fill_resp_data),
+    .wb_valid        (wb_valid),
+    .wb_ready        (wb_ready),
+    .wb_addr         (wb_addr),
+    .wb_data         (wb_data),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (37'd0),
+    .scan_out        (scan_out)
+  );
+
+  sample_driver u_samples (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (sample_valid),
+    .ready (sample_ready),
+    .page  (sample_page),
+    .write (sample_write)
+  );
+
+  dram_model u_dram (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fill_req_valid  (fill_req_valid),
+    .fill_req_ready  (fill_req_ready),
+    .fill_req_addr   (fill_req_addr),
+    .fill_resp_valid (fill_resp_valid),
+    .fill_resp_ready (fill_resp_ready),
+    .fill_resp_data  (fill_resp_data),
+    .wb_valid        (wb_valid),
+    .wb_ready        (wb_ready),
+    .wb_addr         (wb_addr),
+    .wb_data         (wb_data)
+  );
+
+  apb_master u_apb (
+    .apb_clk   (apb_clk),
+    .apb_rst_n (apb_rst_n),
+    .psel      (apb_psel),
+    .penable   (apb_penable),
+    .pwrite    (apb_pwrite),
+    .paddr     (apb_paddr),
+    .pwdata    (apb_pwdata),
+    .prdata    (apb_prdata),
+    .pready    (apb_pready),
+    .pslverr   (apb_pslverr)
+  );
+
+  port_checker u_checker (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .apb_clk         (apb_clk),
+    .apb_rst_n       (apb_rst_n),
+    .hot_valid       (hot_valid),
+    .hot_ready       (hot_ready),
+    .hot_data        (hot_data),
+    .sample_valid    (sample_valid),
+    .sample_ready    (sample_ready),
+    .sample_page     (sample_page),
+    .sample_write    (sample_write),
+    .fill_req_valid  (fill_req_valid),
+    .fill_req_ready  (fill_req_ready),
+    .fill_req_addr   (fill_req_addr),
+    .fill_resp_valid (fill_resp_valid),
+    .fill_resp_ready (fill_resp_ready),
+    .wb_valid        (wb_valid),
+    .wb_ready        (wb_ready),
+    .wb_addr         (wb_addr),
+    .wb_data         (wb_data),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_out        (scan_out)
+  );
+
+  counter_model model;
+
+  // register copies
+  logic [31:0] threshold_copy = '0;
+  logic [31:0] base_copy = '0;
+  logic [31:0] count_copy = '0;
+
+  // hot port
+  int unsigned hot_ready_percent = 100;
+  bit hot_hold = 0;
+
+  // traffic seen at the ports
+  longint unsigned samples_accepted = 0;
+  longint unsigned fill_requests = 0;
+  longint unsigned fill_responses = 0;
+  longint unsigned writebacks = 0;
+  longint unsigned hot_reports = 0;
+  longint unsigned resp_ready_cycles = 0;
+  longint unsigned last_activity = 0;
+  bit watch_hot = 1;
+  int unsigned wb_seen [int unsigned];
+  int unsigned fill_seen [int unsigned];
+  int unsigned hot_count_max [int unsigned];
+
+  // sweep records: with no traffic on the swept range every write-back in it is a record
+  bit records_only = 0;
+  int unsigned records_base = 0;
+  int unsigned records_count = 0;
+  int unsigned record_count [int unsigned];
+  int unsigned sweep_lines = 0;
+
+  // write-backs of a line only grow while no halving sweep is near
+  int unsigned halving_started = 0;
+  bit halving_running = 0;
+  int unsigned written_stamp [int unsigned];
+
+  // a sweep has been started and not yet seen to end
+  bit sweep_running = 0;
+
+  // random APB traffic
+  bit apb_random_on = 0;
+  longint unsigned apb_random_accesses = 0;
+  longint unsigned apb_range_writes = 0;
+
+  function automatic bit chance(int unsigned percent);
+    return percent >= 100 || $urandom_range(99, 0) < percent;
+  endfunction
+
+  function automatic int unsigned line_of(int unsigned slice, int unsigned set, int unsigned tag);
+    int unsigned fold = (tag & 7) ^ ((tag >> 3) & 7) ^ ((tag >> 6) & 7) ^ ((tag >> 9) & 7);
+    return (tag << 9) | ((set & 63) << 3) | ((slice ^ fold) & 7);
+  endfunction
+
+  function automatic bit in_records(int unsigned line);
+    return ((line - records_base) & (LINE_COUNT - 1)) < records_count;
+  endfunction
+
+  function automatic bit [511:0] random_line(int unsigned limit, bit odd);
+    bit [511:0] data;
+    for (int i = 0; i < 32; i++) begin
+      int unsigned value = $urandom_range(limit, 0);
+      if (odd)
+        value = value | 1;
+      data[16*i +: 16] = value;
+    end
+    return data;
+  endfunction
+
+  function automatic bit [511:0] random_line_between(int unsigned lowest, int unsigned highest);
+    bit [511:0] data;
+    for (int i = 0; i < 32; i++)
+      data[16*i +: 16] = $urandom_range(highest, lowest);
+    return data;
+  endfunction
+
+  function automatic void preload(int unsigned line, bit [511:0] data);
+    u_dram.write_line(line, data);
+    model.load_line(line, data);
+  endfunction
+
+  function automatic int check_dram(int unsigned line, string what);
+    return model.check_line(line, u_dram.read_line(line), what);
+  endfunction
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(apb_phase_ns);
+        forever #(apb_period_ns / 2.0) apb_clk = ~apb_clk;
+      end
+    join_none
+  end
+
+  always @(posedge clk)
+    cycle++;
+
+  always @(posedge clk)
+    hot_ready <= !hot_hold && chance(hot_ready_percent);
+
+  always @(posedge clk)
+    if (cycle == watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      finish_run();
+    end
+
+  // Port monitor
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (sample_valid[lane] && sample_ready[lane]) begin
+          model.sample(sample_page[lane]);
+          samples_accepted++;
+        end
+      if (fill_req_valid === 1'b1 && fill_req_ready) begin
+        fill_requests++;
+        fill_seen[fill_req_addr] = fill_seen.exists(fill_req_addr) ? fill_seen[fill_req_addr] + 1 : 1;
+      end
+      if (fill_resp_valid && fill_resp_ready === 1'b1)
+        fill_responses++;
+      if (fill_resp_ready === 1'b1)
+        resp_ready_cycles++;
+      if (wb_valid === 1'b1 && wb_ready)
+        writeback_seen(wb_addr, wb_data);
+      if (hot_valid === 1'b1 && hot_ready) begin
+        model.hot_report(hot_data);
+        hot_reports++;
+        if (!hot_count_max.exists(hot_data[25:0]) || hot_count_max[hot_data[25:0]] < hot_data[41:26])
+          hot_count_max[hot_data[25:0]] = hot_data[41:26];
+      end
+    end
+    if (sample_valid != 0 || fill_req_valid !== 1'b0 || fill_resp_valid || wb_valid !== 1'b0 ||
+        (watch_hot && hot_valid !== 1'b0) || u_dram.outstanding() != 0)
+      last_activity = cycle;
+  end
+
+  function automatic void writeback_seen(int unsigned line, bit [511:0] data);
+    bit [511:0] older = u_dram.read_line(line);
+    int unsigned stamp = halving_running ? (32'h8000_0000 | halving_started) : halving_started;
+    if (!halving_running && written_stamp.exists(line) && written_stamp[line] == stamp) begin
+      for (int i = 0; i < 32; i++)
+        if (data[16*i +: 16] < older[16*i +: 16]) begin
+          bench_fail($sformatf("write-back of line 0x%06h counter %0d: %0d replaces the newer %0d (write-backs of a line out of order)",
+                               line, i, data[16*i +: 16], older[16*i +: 16]));
+          break;
+        end
+    end
+    written_stamp[line] = stamp;
+    void'(model.check_writeback(line, data));
+    if (records_only && in_records(line)) begin
+      void'(model.check_record(line, data));
+      record_count[line] = record_count.exists(line) ? record_count[line] + 1 : 1;
+    end
+    wb_seen[line] = wb_seen.exists(line) ? wb_seen[line] + 1 : 1;
+    writebacks++;
+  endfunction
+
+  // Registers
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit error, aborted;
+    u_apb.access(0, address, 0, data, error, aborted);
+    if (aborted)
+      bench_fail($sformatf("APB read of 0x%03h cut off", address));
+    else if (error)
+      bench_fail($sformatf("APB read of 0x%03h ended with apb_pslverr", address));
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    bit error, aborted;
+    logic [31:0] unused;
+    u_apb.access(1, address, data, unused, error, aborted);
+    if (aborted)
+      bench_fail($sformatf("APB write of 0x%03h cut off", address));
+    else if (error)
+      bench_fail($sformatf("APB write of 0x%03h ended with apb_pslverr", address));
+    case (address & 12'hFFC)
+      THRESHOLD: begin
+        threshold_copy = data & 32'hFFFF;
+        model.threshold = data & 32'hFFFF;
+      end
+      SWEEP_BASE: base_copy = data & 32'h1F_FFFF;
+      SWEEP_COUNT: count_copy = data & 32'h3F_FFFF;
+      default: ;
+    endcase
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      bench_fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  function automatic void check_status(logic [31:0] value);
+    if (value[15:8] != 0)
+      bench_fail($sformatf("STATUS.TAG_ERROR is 0x%02h: a tag word was read with bad parity", value[15:8]));
+    if ((value & 32'hFFFF_00FE) != 0)
+      bench_fail($sformatf("STATUS reads 0x%08h: bits outside BUSY and TAG_ERROR are set", value));
+  endfunction
+
+  task automatic check_registers(input string what);
+    logic [31:0] value;
+    reg_expect(ID, ID_VALUE, what);
+    reg_expect(THRESHOLD, threshold_copy, what);
+    reg_expect(SWEEP_BASE, base_copy, what);
+    reg_expect(SWEEP_COUNT, count_copy, what);
+    reg_expect(EPOCH, model.epoch, what);
+    reg_read(STATUS, value);
+    check_status(value);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    reg_expect(ID, ID_VALUE, what);
+    reg_expect(CONTROL, 0, what);
+    reg_expect(STATUS, 0, what);
+    reg_expect(THRESHOLD, 32'hFFFF, what);
+    reg_expect(SWEEP_BASE, 0, what);
+    reg_expect(SWEEP_COUNT, 0, what);
+    reg_expect(EPOCH, 0, what);
+    for (int bin = 0; bin < 16; bin++)
+      reg_expect(HIST + 4 * bin, 0, what);
+  endtask
+
+  task automatic check_unlisted(input logic [11:0] address);
+    logic [31:0] value;
+    bit error, aborted;
+    u_apb.access(0, address, 0, value, error, aborted);
+    if (!aborted && (!error || value !== 0))
+      bench_fail($sformatf("APB read of unlisted 0x%03h: apb_pslverr %b, data 0x%08h (expected error and 0)", address, error, value));
+    u_apb.access(1, address, 32'hFFFF_FFFF, value, error, aborted);
+    if (!aborted && !error)
+      bench_fail($sformatf("APB write of unlisted 0x%03h ended without apb_pslverr", address));
+  endtask
+
+  // Resets
+  function automatic void core_reset_released();
+    model.core_reset();
+    threshold_copy = 32'hFFFF;
+    base_copy = 0;
+    count_copy = 0;
+    halving_running = 0;
+    records_only = 0;
+    sweep_running = 0;
+    foreach (model.touched[line])
+      model.load_line(line, u_dram.read_line(line));
+  endfunction
+
+  // rst_n alone; a sample is offered on every lane in the first cycle after it
+  task automatic core_reset_pulse(int unsigned cycles);
+    #(period_ns * ($urandom_range(90, 10) / 100.0));
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * ($urandom_range(90, 10) / 100.0));
+    rst_n = 1;
+    core_reset_released();
+    for (int lane = 0; lane < 4; lane++)
+      u_samples.push(lane, line_of(lane, 63, 'hFFF) * 32 + $urandom_range(31, 0), lane[0]);
+  endtask
+
+  task automatic apb_reset_pulse(int unsigned cycles);
+    #(apb_period_ns * ($urandom_range(90, 10) / 100.0));
+    apb_rst_n = 0;
+    repeat (cycles) @(posedge apb_clk);
+    #(apb_period_ns * ($urandom_range(90, 10) / 100.0));
+    apb_rst_n = 1;
+  endtask
+
+  task automatic start_run();
+    model = new;
+    repeat (5) @(posedge apb_clk);
+    #(apb_period_ns * 0.37);
+    apb_rst_n = 1;
+    // an access in the first APB cycle after its reset, pending until the clk domain is out of reset too
+    fork
+      reg_expect(ID, ID_VALUE, "first access after apb_rst_n");
+    join_none
+    repeat (5) @(posedge clk);
+    #(period_ns * 0.61);
+    rst_n = 1;
+    core_reset_released();
+    for (int lane = 0; lane < 4; lane++)
+      u_samples.push(lane, line_of(lane, 63, 'hFFF) * 32 + lane, lane[0]);
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Idle: no traffic, nothing outstanding, and a quiet north edge for a while
+  task automatic quiesce(bit include_hot = 1, longint unsigned limit = 60000);
+    longint unsigned start = cycle;
+    u_samples.mode = TRAFFIC_OFF;
+    watch_hot = include_hot;
+    while (!u_samples.idle() && cycle - start < limit)
+      @(posedge clk);
+    while ((cycle - last_activity < 200 || u_dram.outstanding() != 0) && cycle - start < limit)
+      @(posedge clk);
+    if (cycle - start >= limit)
+      bench_fail($sformatf("engine not idle after %0d cycles: %0d samples queued, %0d fills outstanding, wb_valid %b, fill_resp_ready %b",
+                           limit, u_samples.queued(), u_dram.outstanding(), wb_valid, fill_resp_ready));
+    watch_hot = 1;
+    model.settle();
+  endtask
+
+  task automatic dram_plain();
+    u_dram.fill_depth = 96;
+    u_dram.latency_min = 150;
+    u_dram.latency_max = 150;
+    u_dram.fill_ready_percent = 100;
+    u_dram.response_percent = 100;
+    u_dram.wb_depth = 16;
+    u_dram.wb_retire_percent = 100;
+    u_dram.wb_ready_percent = 100;
+    u_dram.fill_hold = 0;
+    u_dram.response_hold = 0;
+    u_dram.wb_hold = 0;
+  endtask
+
+  // Sweeps
+  task automatic sweep_begin(int unsigned base, int unsigned count, bit keep, bit records);
+    reg_write(SWEEP_BASE, base);
+    reg_write(SWEEP_COUNT, count);
+    if (!keep) begin
+      halving_started++;
+      halving_running = 1;
+    end
+    record_count.delete();
+    records_only = records;
+    records_base = base;
+    records_count = count;
+    sweep_lines = count;
+    model.sweep_start(base, count, keep);
+    reg_write(CONTROL, keep ? 3 : 1);
+    sweep_running = 1;
+  endtask
+
+  task automatic check_histogram();
+    logic [31:0] value;
+    longint unsigned total = 0;
+    string seen = "";
+    string expected = "";
+    bit bad = 0;
+    for (int bin = 0; bin < 16; bin++) begin
+      reg_read(HIST + 4 * bin, value);
+      total += value;
+      seen = {seen, $sformatf(" %0d", value)};
+      expected = {expected, (model.hist_low[bin] == model.hist_high[bin]) ? $sformatf(" %0d", model.hist_low[bin])
+                                                                          : $sformatf(" %0d..%0d", model.hist_low[bin], model.hist_high[bin])};
+      if (value < model.hist_low[bin] || value > model.hist_high[bin])
+        bad = 1;
+    end
+    if (bad)
+      bench_fail($sformatf("histogram of the sweep of %0d lines from 0x%06h reads%s, expected%s",
+                           sweep_lines, records_base, seen, expected));
+    if (total != longint'(sweep_lines) * 32)
+      bench_fail($sformatf("histogram holds %0d counters, the sweep wrote %0d", total, sweep_lines * 32));
+  endtask
+
+  task automatic sweep_wait(bit read_histogram = 1, longint unsigned limit = 150000);
+    logic [31:0] status;
+    longint unsigned start = cycle;
+    do begin
+      // back-to-back polls would keep the random accesses off the bus
+      if (apb_random_on)
+        repeat (8) @(posedge apb_clk);
+      reg_read(STATUS, status);
+      check_status(status);
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("sweep of %0d lines from 0x%06h still busy after %0d cycles", sweep_lines, records_base, limit));
+        break;
+      end
+    end while (status[0]);
+    sweep_running = 0;
+    model.sweep_end();
+    halving_running = 0;
+    if (records_only) begin
+      // records may still wait at wb_* after BUSY falls
+      start = cycle;
+      while ((cycle - last_activity < 50) && cycle - start < 20000)
+        @(posedge clk);
+      for (int unsigned i = 0; i < records_count; i++) begin
+        int unsigned line = (records_base + i) & (LINE_COUNT - 1);
+        if (!record_count.exists(line) || record_count[line] != 1) begin
+          bench_fail($sformatf("sweep wrote line 0x%06h %0d times, expected once",
+                               line, record_count.exists(line) ? record_count[line] : 0));
+          break;
+        end
+      end
+    end
+    records_only = 0;
+    if (read_histogram)
+      check_histogram();
+    reg_expect(EPOCH, model.epoch, "EPOCH after a sweep");
+  endtask
+
+  task automatic sweep(int unsigned base, int unsigned count, bit keep, bit records, bit read_histogram = 1);
+    sweep_begin(base, count, keep, records);
+    sweep_wait(read_histogram);
+  endtask
+
+  // End of every run: drain, snapshot every touched line, compare DRAM
+  task automatic final_check();
+    int unsigned bases[$];
+    int unsigned counts[$];
+    int bad = 0;
+    longint unsigned start = cycle;
+    apb_random_on = 0;
+    u_samples.mode = TRAFFIC_OFF;
+    hot_hold = 0;
+    hot_ready_percent = 100;
+    dram_plain();
+    quiesce();
+
+    // Sweeps of lines that miss wait for DRAM, four at a time, so the final
+    // snapshot runs against a fast DRAM. Sixteen reads of the histogram cost
+    // more than a short sweep, so only the first range reads it.
+    u_dram.latency_min = 4;
+    u_dram.latency_max = 4;
+    model.touched_ranges(bases, counts);
+    foreach (bases[i])
+      sweep(bases[i], counts[i], 1, 1, i == 0);
+    quiesce();
+    foreach (model.touched[line])
+      bad += check_dram(line, "DRAM at the end of the run");
+    model.reports_complete(1 << 30);
+    check_registers("registers at the end of the run");
+    $display("end of run: %0d samples, %0d fills, %0d write-backs, %0d hot reports checked, %0d lines in %0d final sweeps (%0d cycles), %0d counters known only to a range",
+             samples_accepted, fill_requests, writebacks, model.reports_checked, model.touched.num(), bases.size(),
+             cycle - start, model.ranged_counters());
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (bench_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Random APB accesses from the apb_clk side, mixed with the test's own
+  task automatic apb_random();
+    logic [31:0] value;
+    while (apb_random_on) begin
+      repeat ($urandom_range(30, 0)) @(posedge apb_clk);
+      if (!apb_random_on)
+        break;
+      // the running sweep took its range at the start
+      if (sweep_running && $urandom_range(3, 0) == 0) begin
+        reg_write($urandom_range(1, 0) ? SWEEP_BASE : SWEEP_COUNT, $urandom());
+        apb_range_writes++;
+      end else begin
+        case ($urandom_range(9, 0))
+          0: reg_expect(ID, ID_VALUE, "random read of ID");
+          1: begin
+            reg_read(STATUS, value);
+            check_status(value);
+          end
+          2: begin
+            reg_read(THRESHOLD, value);
+            if (value !== threshold_copy)
+              bench_fail($sformatf("random read of THRESHOLD: 0x%08h, expected 0x%08h", value, threshold_copy));
+          end
+          3: begin
+            reg_read(SWEEP_BASE, value);
+            if (value !== base_copy)
+              bench_fail($sformatf("random read of SWEEP_BASE: 0x%08h, expected 0x%08h", value, base_copy));
+          end
+          4: begin
+            reg_read(SWEEP_COUNT, value);
+            if (value !== count_copy)
+              bench_fail($sformatf("random read of SWEEP_COUNT: 0x%08h, expected 0x%08h", value, count_copy));
+          end
+          5: begin
+            reg_read(EPOCH, value);
+            if (value != model.epoch && !(model.sweep_active && value == model.epoch + 1))
+              bench_fail($sformatf("random read of EPOCH: %0d, expected %0d", value, model.epoch));
+          end
+          6: reg_read(HIST + 4 * $urandom_range(15, 0), value);
+          7: check_unlisted(12'h01C + 4 * $urandom_range(8, 0));
+          8: reg_write(STATUS, 32'h0000_FF00);
+          default: check_unlisted(12'h080 + 4 * $urandom_range(991, 0));
+        endcase
+      end
+      apb_random_accesses++;
+    end
+  endtask
+
+  // Tests
+  // Register map, an empty sweep, mixed traffic and a quiet halving sweep
+  task automatic test_basic();
+    logic [11:0] unlisted [7] = '{12'h01C, 12'h020, 12'h03C, 12'h080, 12'h0C0, 12'h400, 12'hFFC};
+    int unsigned pool_lines[$];
+
+    check_reset_values("reset values");
+
+    // field widths
+    reg_write(THRESHOLD, 32'hFFFF_FFFF);
+    reg_expect(THRESHOLD, 32'h0000_FFFF, "THRESHOLD keeps bits 15:0");
+    reg_write(SWEEP_BASE, 32'hFFFF_FFFF);
+    reg_expect(SWEEP_BASE, 32'h001F_FFFF, "SWEEP_BASE keeps bits 20:0");
+    reg_write(SWEEP_COUNT, 32'hFFFF_FFFF);
+    reg_expect(SWEEP_COUNT, 32'h003F_FFFF, "SWEEP_COUNT keeps bits 21:0");
+    reg_write(THRESHOLD, 32'h0000_1234);
+
+    // byte address bits are ignored
+    reg_write(SWEEP_BASE | 12'h3, 32'h0001_2345);
+    reg_expect(SWEEP_BASE | 12'h1, 32'h0001_2345, "SWEEP_BASE at a byte offset");
+    reg_expect(THRESHOLD | 12'h2, 32'h0000_1234, "THRESHOLD at a byte offset");
+
+    // read-only and write-only registers
+    reg_write(ID, 0);
+    reg_write(EPOCH, 32'h55);
+    reg_write(HIST + 8, 32'h77);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_write(CONTROL, 32'h2);
+    reg_expect(CONTROL, 0, "CONTROL reads 0");
+    reg_expect(HIST + 8, 0, "HIST2 after a write");
+    check_registers("after writes to read-only registers");
+
+    foreach (unlisted[i])
+      check_unlisted(unlisted[i]);
+    check_registers("after accesses to unlisted addresses");
+
+    // a sweep of no lines ends at once
+    sweep('h100, 0, 0, 1);
+
+    // mixed traffic over lines that overflow their sets
+    for (int tag = 0; tag < 6; tag++)
+      for (int set = 0; set < 2; set++)
+        for (int low = 0; low < 8; low++)
+          pool_lines.push_back((tag << 9) | (set << 3) | low);
+    u_samples.pool = pool_lines;
+    u_samples.index_mask = 7;
+    u_samples.valid_percent = 60;
+    u_samples.mode = TRAFFIC_POOL;
+    u_dram.latency_min = 20;
+    u_dram.latency_max = 200;
+    u_dram.fill_ready_percent = 70;
+    u_dram.wb_ready_percent = 70;
+    u_dram.response_percent = 80;
+    hot_ready_percent = 70;
+    wait_cycles(3000);
+    quiesce();
+
+    // halving sweep of the tag-0 lines with nothing else moving: every figure exact
+    reg_write(THRESHOLD, 3);
+    sweep(0, 16, 0, 1);
+  endtask
+
+  // R1 and R13: a request held across an install into its way
+  task automatic test_tag_word();
+    int unsigned lines [4];
+    int unsigned written [4];
+
+    // R1: four lines fill ways 0 to 3 of one set in order, so 0/1 and 2/3 share tag words
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = line_of(3, 17, 'h101 * (way + 1));
+      preload(lines[way], random_line(30000, 0));
+    end
+    for (int way = 0; way < 4; way++) begin
+      u_samples.push(0, lines[way] * 32);
+      quiesce();
+    end
+
+    // sweeps leave all four clean
+    for (int way = 0; way < 4; way++)
+      sweep(lines[way], 1, way[0], 1, way == 0);
+    quiesce();
+    foreach (lines[way])
+      written[way] = wb_seen.exists(lines[way]) ? wb_seen[lines[way]] : 0;
+
+    // alternate increments to the two lines of each tag word
+    for (int i = 0; i < 64; i++) begin
+      u_samples.push(0, lines[i % 2] * 32 + (i / 2) % 32, i[2]);
+      u_samples.push(1, lines[2 + i % 2] * 32 + (i / 2) % 32, i[3]);
+    end
+    quiesce();
+
+    // eight new lines of the set evict all four
+    for (int i = 0; i < 8; i++)
+      u_samples.push(i % 4, line_of(3, 17, 'h800 + i) * 32 + i);
+    quiesce();
+    foreach (lines[way]) begin
+      if (!wb_seen.exists(lines[way]) || wb_seen[lines[way]] == written[way])
+        bench_fail($sformatf("R1: dirty line 0x%06h (way %0d) left the cache without a write-back", lines[way], way));
+      void'(check_dram(lines[way], "R1: DRAM after eviction of lines sharing a tag word"));
+    end
+
+    // R13: a miss installs into a full set while every resident line
+    // takes increments, so whichever way is chosen has requests held on it
+    for (int round = 0; round < 6; round++) begin
+      int unsigned set = 30 + round;
+      int unsigned residents [4];
+      for (int way = 0; way < 4; way++) begin
+        residents[way] = line_of(5, set, 'h010 + way);
+        u_samples.push(way, residents[way] * 32 + way);
+      end
+      quiesce();
+      u_samples.push(0, line_of(5, set, 'h020) * 32 + 1);
+      wait_cycles(110 + 5 * round);
+      for (int i = 0; i < 40; i++)
+        for (int lane = 0; lane < 4; lane++)
+          u_samples.push(lane, residents[(lane + i) % 4] * 32 + (i % 32), i[0]);
+      quiesce();
+    end
+  endtask
+
+  // Sweeps: snapshot, halving, held hot_ready, ignored START, wrap, R2, R11, R15
+  task automatic test_sweep();
+    int unsigned region = 'h40000;
+    logic [31:0] value;
+
+    hot_ready_percent = 50;
+    for (int i = 0; i < 16; i++)
+      preload(region + i, random_line(40000, 0));
+
+    // a snapshot shows the exact counts in DRAM, histogram and reports
+    reg_write(THRESHOLD, 20000);
+    sweep(region, 16, 1, 1);
+
+    // halving with hot_ready held for a while
+    reg_write(THRESHOLD, 9000);
+    hot_hold = 1;
+    sweep_begin(region, 16, 0, 1);
+    wait_cycles(1500);
+    hot_hold = 0;
+    sweep_wait();
+
+    // a second START while the sweep runs is ignored, and so are new base and
+    // count until the next start; held reports keep the sweep busy
+    reg_write(THRESHOLD, 0);
+    hot_hold = 1;
+    sweep_begin(region, 16, 1, 1);
+    wait_cycles(300);
+    reg_read(STATUS, value);
+    if (!value[0])
+      bench_fail("STATUS.BUSY low while held hot reports stop the sweep");
+    reg_write(CONTROL, 1);
+    reg_write(SWEEP_BASE, region + 100);
+    reg_write(SWEEP_COUNT, 3);
+    hot_hold = 0;
+    sweep_wait();
+    hot_ready_percent = 100;
+
+    // a range that wraps past the last line
+    for (int i = 0; i < 4; i++)
+      preload((LINE_COUNT - 2 + i) % LINE_COUNT, random_line(3000, 0));
+    reg_write(THRESHOLD, 1000);
+    sweep(LINE_COUNT - 2, 4, 1, 1);
+    sweep(LINE_COUNT - 2, 4, 0, 1);
+
+    sweep_hit_then_evict();
+    saturated_sweep_miss();
+    increments_during_sweep_hits();
+  endtask
+
+  // R2: the record of a swept line, then increments and its eviction, while reports drain slowly
+  task automatic sweep_hit_then_evict();
+    int unsigned target = line_of(6, 40, 'h123);
+    int unsigned written;
+    longint unsigned start;
+
+    for (int i = 0; i < 16; i++)
+      preload(target - 8 + i, random_line_between(500, 4000));
+    for (int i = 0; i < 8; i++)
+      u_samples.push(i % 4, target * 32 + i);
+    quiesce();
+    written = wb_seen.exists(target) ? wb_seen[target] : 0;
+    reg_write(THRESHOLD, 200);
+    hot_ready_percent = 10;
+    sweep_begin(target - 8, 16, 0, 0);
+
+    start = cycle;
+    while ((!wb_seen.exists(target) || wb_seen[target] == written) && cycle - start < 30000)
+      @(posedge clk);
+    if (cycle - start >= 30000)
+      bench_fail("R2: the sweep never wrote the cached line");
+    model.halving_seen(target);
+    for (int i = 0; i < 40; i++)
+      u_samples.push(i % 4, target * 32 + i % 32);
+    while (!u_samples.idle())
+      @(posedge clk);
+    wait_cycles(30);
+    for (int i = 0; i < 6; i++)
+      u_samples.push(i % 4, line_of(6, 40, 'h200 + i) * 32 + i);
+    sweep_wait();
+    hot_ready_percent = 100;
+    quiesce();
+    if (wb_seen[target] < written + 2)
+      bench_fail("R2: the line was not written back after its eviction");
+    void'(check_dram(target, "R2: DRAM after a sweep record and a later victim of one line"));
+  endtask
+
+  // R11: a saturated counter swept on a miss while increments merge
+  task automatic saturated_sweep_miss();
+    int unsigned line = line_of(2, 50, 'h2AB);
+    int unsigned asked;
+    bit [511:0] data = random_line(1000, 0);
+    longint unsigned start;
+
+    data[16*5 +: 16] = 65535;
+    data[16*6 +: 16] = 65534;
+    data[16*7 +: 16] = 65535;
+    preload(line, data);
+    reg_write(THRESHOLD, 32'h7FFF);
+    asked = fill_seen.exists(line) ? fill_seen[line] : 0;
+    sweep_begin(line, 1, 0, 1);
+
+    // once the sweep has asked for the line, later samples land after the halving
+    start = cycle;
+    while ((!fill_seen.exists(line) || fill_seen[line] == asked) && cycle - start < 20000)
+      @(posedge clk);
+    model.halving_seen(line);
+    for (int i = 0; i < 30; i++)
+      u_samples.push(i % 3, line * 32 + 5 + i % 3, i[1]);
+    sweep_wait();
+    quiesce();
+    if (!hot_count_max.exists(line * 32 + 5) || hot_count_max[line * 32 + 5] < 32768)
+      bench_fail("R11: no increment merged into the swept saturated counter; the case was not reached");
+  endtask
+
+  // R15: every counter of cached dirty lines takes one sample around
+  // their sweep hits. The counts are odd, so both orders give (count + 1) / 2.
+  task automatic increments_during_sweep_hits();
+    int unsigned base = 'h50000;
+
+    for (int i = 0; i < 16; i++) begin
+      preload(base + i, random_line(20000, 1));
+      u_samples.push(i % 4, (base + i) * 32);
+      u_samples.push(i % 4, (base + i) * 32);
+    end
+    quiesce();
+    reg_write(THRESHOLD, 5000);
+    fork
+      sweep_begin(base, 16, 0, 1);
+      begin
+        wait_cycles(150);
+        for (int i = 0; i < 16 * 32; i++) begin
+          u_samples.push(i % 4, (base + i / 32) * 32 + i % 32, i[3]);
+          if (i % 4 == 3)
+            wait_cycles(4);
+        end
+      end
+    join
+    sweep_wait();
+    quiesce();
+    for (int i = 0; i < 16; i++)
+      for (int counter = 0; counter < 32; counter++)
+        if (!model.exact((base + i) * 32 + counter)) begin
+          bench_fail($sformatf("R15: the model lost exactness on line 0x%06h", base + i));
+          return;
+        end
+  endtask
+
+  // R3: hot_ready held low through a sweep under full traffic
+  task automatic test_hot_hold();
+    int unsigned region = 'h60000;
+    longint unsigned mark, baseline, held;
+    logic [31:0] value;
+
+    for (int i = 0; i < 48; i++)
+      preload(region + i, random_line_between(1000, 60000));
+    u_samples.working_base = 0;
+    u_samples.working_lines = 128;
+    for (int line = 0; line < 128; line++)
+      u_samples.push(line % 4, line * 32 + line % 32);
+    quiesce();
+
+    // six lines per set in sets 32 and 33 miss on every visit and evict each other
+    for (int tag = 1; tag <= 6; tag++)
+      for (int set = 32; set < 34; set++)
+        for (int low = 0; low < 8; low++)
+          u_samples.miss_lines.push_back((tag << 9) | (set << 3) | low);
+    u_samples.miss_percent = 10;
+    u_samples.mode = TRAFFIC_WORKLOAD;
+    wait_cycles(500);
+    mark = samples_accepted;
+    wait_cycles(1000);
+    baseline = samples_accepted - mark;
+
+    reg_write(THRESHOLD, 500);
+    hot_hold = 1;
+    sweep_begin(region, 48, 0, 1);
+    wait_cycles(300);
+    mark = samples_accepted;
+    wait_cycles(1000);
+    held = samples_accepted - mark;
+    reg_read(STATUS, value);
+    if (!value[0])
+      bench_fail("R3: the sweep ended while hot_ready was held; the case was not reached");
+    $display("R3: %0d samples in 1000 cycles before the sweep, %0d with hot_ready held", baseline, held);
+    if (held * 10 < baseline * 9)
+      bench_fail($sformatf("R3: counting fell from %0d to %0d samples per 1000 cycles while hot_ready was held",
+                           baseline, held));
+    u_samples.mode = TRAFFIC_OFF;
+    hot_hold = 0;
+    sweep_wait();
+  endtask
+
+  // R10 and R4: one page at full rate
+  task automatic test_one_page();
+    int unsigned line = line_of(2, 9, 'h033);
+    int unsigned page = line * 32 + 7;
+    bit [511:0] data = random_line(1000, 0);
+    longint unsigned mark, count, start;
+
+    data[16*7 +: 16] = 55000;
+    preload(line, data);
+
+    // R10: three lanes name the same page every cycle
+    u_samples.one_page = page;
+    u_samples.lane_enable = 4'b0111;
+    u_samples.write_percent = 50;
+    u_samples.mode = TRAFFIC_ONE_PAGE;
+    wait_cycles(400);
+    mark = samples_accepted;
+    wait_cycles(2000);
+    count = samples_accepted - mark;
+    $display("R10: one page from three lanes: %0d samples in 2000 cycles", count);
+    if (count < 5800)
+      bench_fail($sformatf("R10: one page from three lanes is counted at %0d per 1000 cycles, not 3000", count / 2));
+
+    u_samples.lane_enable = 4'hF;
+    wait_cycles(100);
+    mark = samples_accepted;
+    wait_cycles(1000);
+    $display("one page from four lanes: %0d samples in 1000 cycles", samples_accepted - mark);
+
+    // R4: fills install into the page's way (way 0: first in every empty set) while it runs
+    u_samples.lane_enable = 4'b0111;
+    u_dram.response_wait_max = 0;
+    for (int set = 10; set < 34; set++)
+      u_samples.push(3, line_of(2, set, 'h044) * 32 + set % 32);
+    for (int tag = 0; tag < 6; tag++)
+      u_samples.push(3, line_of(2, 9, 'h050 + tag) * 32 + tag);
+    start = cycle;
+    while (u_samples.queue_page[3].size() != 0 && cycle - start < 40000)
+      @(posedge clk);
+    wait_cycles(400);
+    u_samples.mode = TRAFFIC_OFF;
+    quiesce();
+    $display("R4: longest wait of a fill response: %0d cycles", u_dram.response_wait_max);
+    if (u_dram.response_wait_max > 300)
+      bench_fail($sformatf("R4: a fill response waited %0d cycles while one page ran at full rate", u_dram.response_wait_max));
+    if (model.value_of(page) != 65535 || !model.exact(page))
+      bench_fail("one_page: the page did not reach saturation; the case was not reached");
+  endtask
+
+  // R14 and R17: finite DRAM queues, write-backs accepted while fill responses wait
+  task automatic test_dram_stall();
+    int unsigned pool_lines[$];
+
+    for (int tag = 0; tag < 8; tag++)
+      for (int set = 0; set < 4; set++)
+        for (int low = 0; low < 8; low++)
+          pool_lines.push_back('h8000 + ((tag << 9) | (set << 3) | low));
+    u_samples.pool = pool_lines;
+    u_samples.mode = TRAFFIC_POOL;
+    u_dram.fill_depth = 32;
+    u_dram.wb_depth = 2;
+    u_dram.wb_retire_percent = 20;
+    u_dram.latency_min = 20;
+    u_dram.latency_max = 80;
+    u_dram.response_percent = 70;
+
+    // a full write queue backs victims up into the slices until installs
+    // stop and fill_resp_ready falls; then write-backs drain past the waiting response
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(400);
+      u_dram.wb_hold = 1;
+      wait_cycles(600);
+      u_dram.wb_hold = 0;
+    end
+    wait_cycles(300);
+    u_dram.response_hold = 1;
+    wait_cycles(500);
+    u_dram.response_hold = 0;
+    wait_cycles(600);
+    quiesce();
+    $display("R14: %0d write-backs accepted while a fill response waited, longest wait %0d cycles",
+             u_dram.stalled_response_writebacks, u_dram.response_wait_max);
+    if (u_dram.stalled_response_writebacks == 0)
+      bench_fail("R14: no write-back was accepted while a fill response waited; the case was not reached");
+  endtask
+
+  // R7, R16 and R26: rst_n alone in mid-traffic, with accesses pending across it
+  task automatic test_reset_core();
+    int unsigned region = 'h78000;
+    int unsigned pool_lines[$];
+    int unsigned outstanding;
+    logic [31:0] value;
+
+    for (int i = 0; i < 32; i++)
+      preload(region + i, random_line_between(100, 9000));
+    for (int i = 0; i < 256; i++)
+      pool_lines.push_back('h70000 + i);
+    u_dram.latency_min = 250;
+    u_dram.latency_max = 400;
+    u_samples.pool = pool_lines;
+    u_samples.mode = TRAFFIC_POOL;
+    hot_ready_percent = 30;
+    reg_write(THRESHOLD, 32'h1234);
+    sweep_begin(region, 32, 0, 0);
+
+    // R7: many fills outstanding when rst_n falls
+    while (u_dram.outstanding() < 32 && cycle < 20000)
+      @(posedge clk);
+    outstanding = u_dram.outstanding();
+    u_samples.mode = TRAFFIC_OFF;
+    fork
+      core_reset_pulse(300);
+      begin
+        while (rst_n)
+          @(posedge clk);
+        wait_cycles(20);
+        reg_read(THRESHOLD, value);
+        if (value !== 32'hFFFF)
+          bench_fail($sformatf("R16: a read pending across rst_n returned THRESHOLD 0x%08h, not its reset value", value));
+        if (rst_n !== 1'b1)
+          bench_fail("R16: an APB access ended while rst_n was still held");
+      end
+    join
+    $display("R7: %0d fills outstanding at the reset", outstanding);
+    if (outstanding < 20)
+      bench_fail("R7: fewer than 20 fills outstanding at the reset; the case was not reached");
+    check_reset_values("R16: registers after rst_n alone");
+
+    u_samples.mode = TRAFFIC_POOL;
+    wait_cycles(1500);
+    u_samples.mode = TRAFFIC_OFF;
+    fork
+      core_reset_pulse(150);
+      begin
+        while (rst_n)
+          @(posedge clk);
+        wait_cycles(10);
+        reg_write(SWEEP_BASE, 32'h4321);
+      end
+    join
+    reg_expect(SWEEP_BASE, 32'h4321, "R16: a write pending across rst_n acts after it");
+    reg_expect(THRESHOLD, 32'hFFFF, "R16: THRESHOLD after the second rst_n");
+    u_samples.mode = TRAFFIC_POOL;
+    wait_cycles(1000);
+  endtask
+
+  // R16: apb_rst_n alone leaves registers, sweep and traffic alone
+  task automatic test_reset_apb();
+    int unsigned region = 'h7C000;
+    int unsigned pool_lines[$];
+    logic [31:0] value;
+    bit error, aborted;
+    longint unsigned mark, start;
+
+    for (int i = 0; i < 32; i++)
+      preload(region + i, random_line_between(1000, 30000));
+    for (int i = 0; i < 256; i++)
+      pool_lines.push_back('h20000 + i);
+    u_samples.pool = pool_lines;
+    u_samples.valid_percent = 90;
+    u_samples.mode = TRAFFIC_POOL;
+    reg_write(THRESHOLD, 32'h2345);
+    reg_write(SWEEP_COUNT, 32'h77);
+    wait_cycles(300);
+    mark = samples_accepted;
+    start = cycle;
+
+    // idle bus
+    apb_reset_pulse(5);
+    reg_expect(THRESHOLD, 32'h2345, "first access after apb_rst_n");
+
+    // in the access phase of a write, and in the setup phase of another
+    for (int phase = 0; phase < 2; phase++) begin
+      fork
+        u_apb.access(1, THRESHOLD, 32'h3456 + phase, value, error, aborted);
+        begin
+          do @(posedge apb_clk); while (!(apb_psel && (apb_penable || phase == 1)));
+          apb_reset_pulse(4);
+        end
+      join
+      reg_read(THRESHOLD, value);
+      if (value != threshold_copy && value != 32'h3456 + phase)
+        bench_fail($sformatf("R16: THRESHOLD is 0x%08h after apb_rst_n cut a write of 0x%08h over 0x%08h",
+                             value, 32'h3456 + phase, threshold_copy));
+      threshold_copy = value;
+      model.threshold = value;
+      check_registers("R16: registers after apb_rst_n cut a write");
+    end
+
+    // during a read
+    fork
+      begin
+        u_apb.access(0, EPOCH, 0, value, error, aborted);
+      end
+      begin
+        do @(posedge apb_clk); while (!(apb_psel && apb_penable));
+        apb_reset_pulse(3);
+      end
+    join
+    reg_expect(THRESHOLD, threshold_copy, "first access after apb_rst_n cut a read");
+
+    // while a sweep runs: held reports keep it busy
+    hot_hold = 1;
+    sweep_begin(region, 32, 0, 1);
+    apb_reset_pulse(6);
+    reg_read(STATUS, value);
+    if (!value[0])
+      bench_fail("R16: STATUS.BUSY low after apb_rst_n during a sweep");
+    fork
+      u_apb.access(1, CONTROL, 32'h1, value, error, aborted);
+      begin
+        do @(posedge apb_clk); while (!(apb_psel && apb_penable));
+        apb_reset_pulse(2);
+      end
+    join
+    check_registers("R16: registers after apb_rst_n during a sweep");
+    hot_hold = 0;
+    sweep_wait();
+
+    $display("R16: %0d samples accepted over %0d cycles with apb_rst_n pulses", samples_accepted - mark, cycle - start);
+    if ((samples_accepted - mark) * 2 < (cycle - start))
+      bench_fail("R16: samples slowed down around apb_rst_n");
+  endtask
+
+  // Random traffic and backpressure on every port, with random APB accesses
+  task automatic randomize_ports();
+    u_dram.fill_depth = $urandom_range(64, 4);
+    u_dram.latency_min = $urandom_range(150, 2);
+    u_dram.latency_max = u_dram.latency_min + $urandom_range(300, 0);
+    u_dram.fill_ready_percent = $urandom_range(100, 30);
+    u_dram.response_percent = $urandom_range(100, 30);
+    u_dram.wb_depth = $urandom_range(16, 1);
+    u_dram.wb_retire_percent = $urandom_range(100, 10);
+    u_dram.wb_ready_percent = $urandom_range(100, 30);
+    u_samples.valid_percent = $urandom_range(100, 20);
+    u_samples.write_percent = $urandom_range(100, 0);
+    u_samples.index_mask = $urandom_range(1, 0) ? 31 : 3;
+    hot_ready_percent = $urandom_range(100, 10);
+    $display("ports: fill depth %0d, latency %0d..%0d, fill_req_ready %0d%%, response %0d%%, wb depth %0d, retire %0d%%, wb_ready %0d%%, samples %0d%%, hot_ready %0d%%",
+             u_dram.fill_depth, u_dram.latency_min, u_dram.latency_max, u_dram.fill_ready_percent,
+             u_dram.response_percent, u_dram.wb_depth, u_dram.wb_retire_percent, u_dram.wb_ready_percent,
+             u_samples.valid_percent, hot_ready_percent);
+  endtask
+
+  task automatic test_random();
+    int unsigned evicting[$];
+    int unsigned streaming[$];
+
+    for (int tag = 0; tag < 6; tag++)
+      for (int set = 0; set < 4; set++)
+        for (int low = 0; low < 8; low++)
+          evicting.push_back((tag << 9) | (set << 3) | low);
+    // sets 32 to 39: no victim of the evicting lines can come from these
+    for (int i = 0; i < 64; i++)
+      streaming.push_back('h30100 + i);
+    apb_random_on = 1;
+    fork
+      apb_random();
+    join_none
+
+    // traffic on lines that overflow their sets, with a snapshot sweep under it
+    randomize_ports();
+    u_samples.pool = evicting;
+    u_samples.mode = TRAFFIC_POOL;
+    wait_cycles(800);
+    reg_write(THRESHOLD, $urandom_range(40, 0));
+    sweep(0, 16, 1, 0);
+    wait_cycles(500);
+
+    // halving sweep of lines that no sample touches meanwhile: exact figures
+    quiesce();
+    randomize_ports();
+    reg_write(THRESHOLD, $urandom_range(20, 1));
+    u_samples.pool = streaming;
+    u_samples.mode = TRAFFIC_POOL;
+    sweep(0, 32, 0, 1);
+
+    // everything at once, with a halving sweep over lines in use
+    randomize_ports();
+    u_samples.pool = {evicting, streaming};
+    wait_cycles(400);
+    sweep_begin(0, 32, 0, 0);
+    wait_cycles(300);
+    sweep_wait();
+    wait_cycles(300);
+    apb_random_on = 0;
+    $display("random APB accesses: %0d, %0d of them writes of the sweep range during a sweep",
+             apb_random_accesses, apb_range_writes);
+  endtask
+
+  // R5, R6: sustained throughput at a 10% miss rate
+  task automatic test_workload();
+    longint unsigned samples_before, fills_before, ready_before;
+    longint unsigned accepted, rate, miss_rate, ready_duty;
+    int unsigned window = 3000;
+
+    // The working set, lines 0 to 511, is one line in every set of every
+    // slice. It goes in first, so it holds way 0 and each new line takes one of
+    // the other three ways. Every other sample names a line never seen before.
+    u_dram.fill_depth = 128;
+    u_samples.working_base = 0;
+    u_samples.working_lines = 512;
+    u_samples.miss_percent = 10;
+    for (int line = 0; line < 512; line++)
+      u_samples.push(line % 4, line * 32 + line % 32);
+    quiesce();
+
+    u_samples.mode = TRAFFIC_WORKLOAD;
+    wait_cycles(500);
+    samples_before = samples_accepted;
+    fills_before = fill_requests;
+    ready_before = resp_ready_cycles;
+    wait_cycles(window);
+    accepted = samples_accepted - samples_before;
+    rate = accepted * 1000 / window;
+    miss_rate = ((fill_requests - fills_before) * 1000 / accepted + 5) / 10;
+    ready_duty = (resp_ready_cycles - ready_before) * 100 / window;
+    $display("FIGURE sustained_increments_per_1000_cycles %0d", rate);
+    $display("FIGURE miss_rate_percent %0d", miss_rate);
+    $display("FIGURE fill_resp_ready_percent %0d", ready_duty);
+    $display("FIGURE fills_per_1000_cycles %0d", (fill_requests - fills_before) * 1000 / window);
+    if (rate < 3000)
+      bench_fail($sformatf("workload: %0d samples per 1000 cycles at a %0d%% miss rate, below 3000", rate, miss_rate));
+    u_samples.mode = TRAFFIC_OFF;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    dram_plain();
+    start_run();
+    case (test_name)
+      "basic": test_basic();
+      "tag_word": test_tag_word();
+      "sweep": test_sweep();
+      "hot_hold": test_hot_hold();
+      "one_page": test_one_page();
+      "dram_stall": test_dram_stall();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "random": test_random();
+      "workload": test_workload();
+      default: bench_fail($sformatf("no test named %s", test_name));
+    endcase
+    final_check();
+    finish_run();
+  end
+
+endmodule

@@ -74,3 +74,16 @@ bench-verilator: $(VERILATOR_BIN)
 	) \
 	printf '%-24s      %4d.%02d s\n' 'all runs' $$((total / 1000)) $$((total % 1000 / 10)) | tee -a $(BENCH_DIR)/verilator/summary.txt; \
 	exit $$failed
+
+# Increment latency from the north-edge register to the data SRAM write, by
+# a bench of its own that watches the SRAM pins. It fails above 8 edges.
+.PHONY: check-latency
+
+check-latency: $(BENCH_SOURCES) tb/latency_tb.sv $(BENCH_CELLS)
+	@mkdir -p $(BENCH_DIR)/latency
+	$(POPPY_ENV) poppy sim $(POPPY_OPTIONS) -f rtl/top.f -f rtl/models.f $(BENCH_CELLS) tb/latency_tb.sv \
+	  --top latency_tb > $(BENCH_DIR)/latency/latency.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/latency/latency.log; exit 1; }
+	@grep -q '^LATENCY PASS' $(BENCH_DIR)/latency/latency.log \
+	  || { tail -20 $(BENCH_DIR)/latency/latency.log; exit 1; }
+	@grep '^FIGURE' $(BENCH_DIR)/latency/latency.log

@@ -29,8 +29,8 @@ First review
      - Dirty bits and pseudo-LRU state are flops. The tag SRAM is written
        only by an install and by the clear after reset, and its 14th bit is
        parity.
-     - slice pipeline model; bench case with alternate increments to two
-       lines of one tag word, then eviction of both
+     - slice pipeline model (dirty bits in the tag word fail); bench run
+       ``tag_word``
    * - R2
      - A sweep record of line L waits in the merge while L is incremented and
        evicted. The victim passes the sweep record and DRAM ends with the
@@ -38,8 +38,7 @@ First review
      - serious
      - The write-back merge keeps each slice's records in order, and no
        record waits for the hot-page path.
-     - protocol model (order); bench case: sweep hit, increments and
-       eviction of one line while hot reports drain
+     - protocol model (order); bench run ``sweep``
    * - R3
      - ``hot_ready`` held low during a sweep backs sweep records up into the
        slices, installs stop and counting stops everywhere.
@@ -47,7 +46,8 @@ First review
      - Records go to DRAM at once and are copied into one of four record
        buffers. The walker keeps at most four operations outstanding, so a
        held hot port pauses only the walker.
-     - bench run with ``hot_ready`` held low during a sweep under traffic
+     - bench run ``hot_hold`` (2,793 samples per 1,000 cycles with
+       ``hot_ready`` held, 2,970 before)
    * - R4
      - A hot page keeps its way's single-port SRAM busy, an install into
        that way never gets a slot and the in-order fill port stalls every
@@ -55,36 +55,37 @@ First review
      - serious
      - An install owns its way for its eight slots; a request that selects
        that way waits and replays.
-     - bench case: one page at full rate while fills install into its way
+     - bench run ``one_page`` (longest fill-response wait 10 cycles)
    * - R5
      - With one landing buffer a slice takes a fill every 11 cycles, which
        caps in-order responses at 0.27 per cycle against a demand of 0.30.
      - serious
      - Two landing buffers and two fill credits per slice.
-     - workload run
+     - bench run ``workload`` (``fill_resp_ready`` high in the whole
+       window)
    * - R6
      - A merge entry is busy about 165 cycles at a 10% miss rate, and a miss
        with no free entry stalls all lanes. Eight entries give 2.35 to 2.5
        per cycle.
      - serious
      - Twelve merge entries; throughput is checked at the chosen setting.
-     - workload run, ``sustained_increments_per_1000_cycles`` at least 3000
+     - bench run ``workload``: 3,058 samples per 1,000 cycles
    * - R7
      - ``rst_n`` pulses with 40 fills outstanding. The first miss after the
        reset is answered with an old response.
      - serious
      - The DRAM controller clears its queues toward the engine on ``rst_n``
        and ``fill_resp_ready`` is low during reset.
-     - bench run with ``rst_n`` alone in mid-traffic and a sample in the
-       first cycle after it
+     - protocol model (no clear fails); bench run ``reset_core`` (about 90
+       fills outstanding at the reset)
    * - R8
      - Tag SRAMs hold random words after reset, so the first lookup can hit
        falsely and write random data back to a real line.
      - serious
      - Each slice clears both tag SRAMs after reset and only then returns
        its request credits.
-     - four-state simulation after reset; a sample in the first cycle after
-       each reset
+     - every bench run checks that no output is unknown after reset and
+       sends a sample in the first cycle after each reset
    * - R9
      - If the frozen design adds 1 whatever the write bit, synthesis removes
        the bit and the late change must add flops across the slice.
@@ -99,13 +100,13 @@ First review
      - moderate
      - Steer combines same-page samples in a cycle, and the request queue
        adds a request to its tail when it names the same counter.
-     - bench run streaming one page at three samples per cycle
+     - bench run ``one_page`` (exactly three samples per cycle)
    * - R11
      - A counter at 65,535 halves to 32,767; one increment merged during the
        sweep's fill makes 32,768, which a 4-bit bin index wraps to bin 0.
      - moderate
      - Bin 15 holds 16,384 and above; reports carry 16 bits of count.
-     - bench case: saturated counter swept on a miss while increments merge
+     - bench run ``sweep``
    * - R12
      - The band carries about 1,330 wires between columns 1 and 2, 73% of a
        50 um band's M4 and M6 tracks.
@@ -135,8 +136,7 @@ Second review
      - A request that waits acts on nothing it looked up: the queue head is
        issued again and looks up the current tags and merge entries. Only
        one request is ever between issue and commit.
-     - slice pipeline model (replay); bench case with increments to A while
-       B installs into A's way
+     - slice pipeline model (no replay fails); bench run ``tag_word``
    * - R14
      - With a DRAM controller that serves fills and write-backs from one
        in-order queue, a slice's installs fill its write-back path, its
@@ -145,8 +145,8 @@ Second review
      - serious
      - The interface requires the controller to accept write-backs,
        eventually, while fill responses stall.
-     - protocol model with finite DRAM queues; bench phase with
-       ``fill_resp_ready`` low
+     - protocol model (one shared queue deadlocks); bench run
+       ``dram_stall`` (over 300 write-backs taken while a response waited)
    * - R15
      - A sweep hit halves the line through a single-port SRAM in eight
        slots; an increment between the slots writes a new value and sets
@@ -155,8 +155,7 @@ Second review
      - serious
      - A sweep hit owns its way for all its slots, and clears the dirty bit
        at its commit, so a later increment sets it again.
-     - slice pipeline model; bench case: sweep of a cached dirty line while
-       it is incremented
+     - slice pipeline model (no ownership fails); bench run ``sweep``
    * - R16
      - The result of resetting one clock domain alone was left open: a
        threshold written over APB could survive in one domain and not the
@@ -165,7 +164,7 @@ Second review
      - Every register lives in the ``clk`` domain. The interface states
        what ``rst_n`` alone and ``apb_rst_n`` alone do, including how a
        pending access ends.
-     - bench runs with each reset alone in mid-traffic
+     - bench runs ``reset_core`` and ``reset_apb``
 
 Review of the specification
 ---------------------------
@@ -191,7 +190,7 @@ were shown by cases worked through it, two of them with a small cycle model.
      - serious
      - Every receiver has as many entries as the sender has credits; the
        slice starts with one write-back credit.
-     - bench runs with ``wb_ready`` held low
+     - bench run ``dram_stall``
    * - R18
      - A fill request arrives in the cycle in which the slice's only
        record in the top leaves. It counts that record, never sees it leave
@@ -199,14 +198,16 @@ were shown by cases worked through it, two of them with a small cycle model.
      - serious
      - The count is taken at the end of the arrival cycle, with arrivals
        and without departures of that cycle.
-     - random run with write-back back-pressure
+     - bench runs ``random``; a dedicated case of a request arriving as
+       the slice's last record leaves is not written yet
    * - R19
      - A head commit and a tail merge free two request credits in one
        cycle, and a one-bit credit port loses one.
      - serious
      - A side that frees two entries in a cycle keeps a credit pending and
        returns it in the next cycle.
-     - random and workload runs (a lost credit stalls a lane)
+     - bench runs ``random`` and ``workload`` (a lost credit would stall a
+       lane)
    * - R20
      - The overflow check used reads plus writes, so after the late change
        a merge at 240 with 15 writes overflows.
@@ -220,7 +221,8 @@ were shown by cases worked through it, two of them with a small cycle model.
      - serious
      - A sweep fill is a sequence that marks the entry installing at its
        start.
-     - bench case R11 (saturated counter swept on a miss)
+     - slice pipeline model (no wait after the start fails); bench run
+       ``sweep``
    * - R22
      - The install table left T0 and T9 open: a request issued at T0 could
        collide with the victim read, one issued at T9 could act on the old
@@ -229,7 +231,7 @@ were shown by cases worked through it, two of them with a small cycle model.
      - A per-cycle table of the tag port and the data SRAM; no issue at T0
        or T10; ownership and the installing mark hold for lookups from T2 to
        T10.
-     - slice pipeline model; bench case R13
+     - slice pipeline model (issue in T0 fails); bench run ``tag_word``
    * - R23
      - Ownership read as one set, but a data SRAM holds one way of every
        set, so a hit in another set collides with the install.
@@ -240,16 +242,17 @@ were shown by cases worked through it, two of them with a small cycle model.
      - An install blocks hits to its way for about nine cycles; a cycle
        model put saturated throughput at 2.3 to 2.5 per cycle.
      - moderate
-     - Measured by the workload run; if it misses, the sequence yields
-       data SRAM slots to requests.
-     - workload run
+     - Measured by the workload run, which meets the figure with little
+       margin (3,036 to 3,059 over four seeds), so the sequence keeps its
+       slots.
+     - bench run ``workload``
    * - R25
      - The serial line sequencer and in-order responses limit fills to about
        0.35 per cycle, not 0.56.
      - moderate
-     - The specification gives the lower figure; measured by the workload
-       run.
-     - workload run
+     - The specification gives the lower figure; the workload run sees 296
+       fills per 1,000 cycles with ``fill_resp_ready`` always high.
+     - bench run ``workload``
    * - R26
      - Port flops have synchronous resets, so at the first edge after
        ``rst_n`` falls a valid and a ready can both still be high and a
@@ -258,35 +261,36 @@ were shown by cases worked through it, two of them with a small cycle model.
      - A transfer counts only at an edge at which its domain's reset is
        high, and the DRAM controller's clear on ``rst_n`` includes such a
        transfer.
-     - reset runs of the bench
+     - bench run ``reset_core``; the port checker voids the first edge
    * - R27
      - A page whose line misses stalls after about 210 increments, so four
        per cycle to one page can't be held for a whole fill latency.
      - moderate
      - Kept, and stated in the interface: the stall lasts only until the
        fill returns.
-     - bench run streaming one page
+     - bench run ``one_page``; the 210 figure itself is not measured
    * - R28
      - The two documents gave different conditions for
        ``fill_resp_ready``.
      - minor
      - The interface now says only what the port shows.
-     - random run
+     - port checker in every run (ready only with a request outstanding)
    * - R29
      - A merge entry had no room to say whether its sweep halves.
      - minor
      - The entry's kind is increment, epoch sweep or snapshot sweep.
-     - sweep runs
+     - bench run ``sweep`` (halving and snapshot)
    * - R30
      - Register writes during a sweep, the epoch a report carries and a
        set against a clear of ``TAG_ERROR`` were open.
      - minor
      - The interface states each.
-     - sweep runs
+     - bench run ``sweep`` (START while busy, ranges taken at START); a
+       threshold written during a sweep is not tested
    * - R31
      - No sweep duration was given, and a tail merge into an entry in its
        issue cycle was open.
      - minor
      - The specification gives about 0.1 s for 2M lines; only an entry
        never issued takes a tail merge.
-     - workload run
+     - the sweep time is derived, not measured

@@ -46,3 +46,10 @@ endef
 # Hooks that the layout scripts source where a step uses commands of this tool
 # beyond OpenROAD's
 FLOW_HOOKS := tools/hooks
+
+# Messages that the back-end stages let pass. The SRAMs have one Liberty view,
+# read once for each corner. The FF library of the RVT gates adds an arc to
+# XOR2 and XNOR2 that SS lacks, which is passed by. The router leaves the M5
+# density rules of the technology LEF alone, since blocks get no metal fill,
+# and the kit has no antenna rules to check.
+BACK_END_ALLOW := STA-1140:fakeram,STA-1122:XOR2,STA-1122:XNOR2,DRT-9890:DENSITY,ANT-9700

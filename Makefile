@@ -39,6 +39,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SIGNOFF_SDC_DIR := /opt/signoff
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/equiv.mk
+include ci.mk
 
 # Content stamps. A stage reruns when the bytes of its inputs or its settings
 # change, never because a checkout touched their dates.
@@ -112,8 +115,8 @@ $(SLICE_DIR)/place.odb $(SLICE_DIR)/place.def &: $(SLICE_DIR)/place.stamp
 	grep -A3 '^Placed timing' $(SLICE_DIR)/place_timing.rpt
 
 # Abstract for the top
-$(SLICE_DIR)/abstract.stamp: FORCE $(SLICE_DIR)/place.odb
-	$(call stamp,$(SLICE_DIR)/place.odb flow/slice/abstract.tcl,$(PNR_VERSION))
+$(SLICE_DIR)/abstract.stamp: FORCE $(SLICE_DIR)/final.odb
+	$(call stamp,$(SLICE_DIR)/final.odb flow/slice/abstract.tcl,$(PNR_VERSION))
 
 $(SLICE_DIR)/$(SLICE).lef: $(SLICE_DIR)/abstract.stamp
 	$(SLICE_LAYOUT_ENV) $(call layout_script,flow/slice/abstract.tcl,$(SLICE_DIR)/abstract.log)
@@ -135,6 +138,73 @@ check-floorplan-slice: $(SLICE_DIR)/place.odb
 
 clean-slice:
 	rm -rf $(SLICE_DIR)
+
+# Slice back end: clock tree, routing, fill, GDS and the views for the top.
+# Hold is repaired at SS and FF, so these stages read both corners.
+SLICE_BACK_SCRIPTS := flow/common/corners.tcl flow/common/timing_report.tcl flow/common/stage_report.tcl $(SLICE_SETTINGS)
+SLICE_BACK_LIBS := $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS)
+PYTHON_EXE ?= python3
+
+.PHONY: cts-slice route-slice final-slice gds-slice slice-views
+
+cts-slice: $(SLICE_DIR)/cts.odb
+route-slice: $(SLICE_DIR)/route.odb
+final-slice: $(SLICE_DIR)/final.odb
+gds-slice: $(SLICE_DIR)/final.gds
+slice-views: $(SLICE_DIR)/$(SLICE).lef $(foreach corner,SS TT FF,$(SLICE_DIR)/$(SLICE)_$(corner).lib) \
+  $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/$(SLICE).sdc
+
+# Clock tree and the timing repair behind it
+$(SLICE_DIR)/cts.stamp: FORCE $(SLICE_DIR)/place.odb
+	$(call stamp,$(SLICE_DIR)/place.odb $(SLICE_SDC) flow/slice/cts.tcl $(SLICE_BACK_SCRIPTS) $(SLICE_BACK_LIBS) $(wildcard $(FLOW_HOOKS)/cts*.tcl),$(PNR_VERSION))
+
+$(SLICE_DIR)/cts.odb $(SLICE_DIR)/cts.def &: $(SLICE_DIR)/cts.stamp
+	$(SLICE_LAYOUT_ENV) $(call layout,flow/slice/cts.tcl,$(SLICE_DIR)/cts.log,$(BACK_END_ALLOW))
+	sed -n '1,4p' $(SLICE_DIR)/cts_timing.rpt
+	grep -A4 '^Slack by corner' $(SLICE_DIR)/cts_timing.rpt
+
+# Global and detailed routing
+$(SLICE_DIR)/route.stamp: FORCE $(SLICE_DIR)/cts.odb
+	$(call stamp,$(SLICE_DIR)/cts.odb $(SLICE_SDC) flow/slice/route.tcl $(SLICE_BACK_SCRIPTS) $(wildcard $(FLOW_HOOKS)/route*.tcl),$(PNR_VERSION))
+
+$(SLICE_DIR)/route.odb $(SLICE_DIR)/route.def &: $(SLICE_DIR)/route.stamp
+	$(SLICE_LAYOUT_ENV) $(call layout,flow/slice/route.tcl,$(SLICE_DIR)/route.log,$(BACK_END_ALLOW))
+	grep -A4 '^Slack by corner' $(SLICE_DIR)/route_timing.rpt
+
+# Fill, final database, DEF, netlist, parasitics and the constraints as
+# timed behind the tree
+$(SLICE_DIR)/final.stamp: FORCE $(SLICE_DIR)/route.odb
+	$(call stamp,$(SLICE_DIR)/route.odb $(SLICE_SDC) flow/slice/final.tcl $(SLICE_BACK_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(FLOW_HOOKS)/final*.tcl),$(PNR_VERSION))
+
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/$(SLICE).sdc &: $(SLICE_DIR)/final.stamp
+	$(SLICE_LAYOUT_ENV) $(call layout,flow/slice/final.tcl,$(SLICE_DIR)/final.log,$(BACK_END_ALLOW))
+	grep -A4 '^Slack by corner' $(SLICE_DIR)/final_timing.rpt
+
+# GDS: the DEF merged with the cell layouts by KLayout. The SRAMs have no
+# layout in the kit and stay empty cells. The platform's layer map puts the
+# DEF's pins on datatype 251, and they are copied to the drawn metal (0).
+SLICE_CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
+SLICE_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+SLICE_GDS_OPTIONS := --allow-empty 'fakeram.*' --pin-datatype 251
+
+$(SLICE_DIR)/gds.stamp: FORCE $(SLICE_DIR)/final.def
+	$(call stamp,$(SLICE_DIR)/final.def flow/common/merge_gds.py $(SLICE_CELL_GDS) $(SLICE_LAYER_TECH) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),$(SLICE_GDS_OPTIONS) $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null))
+
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/gds.stamp
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $(SLICE_DIR)/final.def --tech $(SLICE_LAYER_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(SLICE_CELL_GDS) $(SLICE_GDS_OPTIONS) \
+	  --out $@ > $(SLICE_DIR)/gds.log 2>&1 || { tail -20 $(SLICE_DIR)/gds.log; exit 1; }
+	tail -3 $(SLICE_DIR)/gds.log
+
+# Timing views, one corner a session, from the constraints without the
+# driving cell, which the model would count into every arc
+$(SLICE_DIR)/views.stamp: FORCE $(SLICE_DIR)/final.odb
+	$(call stamp,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_SDC) flow/slice/views.tcl $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(MACRO_LIBS),$(PNR_VERSION))
+
+$(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/views.stamp
+	sed '/^[[:space:]]*set_driving_cell/d' $(SLICE_SDC) > $(SLICE_DIR)/views_$*.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(SLICE_DIR)/views_$*.sdc $(SLICE_LAYOUT_ENV) \
+	  $(call layout_script,flow/slice/views.tcl,$(SLICE_DIR)/views_$*.log)
 
 # ---------------------------------------------------------------------------
 # counter_engine, with the slices as hardened blocks

@@ -2,7 +2,7 @@
 
 set out $::env(SLICE_DIR)
 set_thread_count $::env(THREADS)
-read_db $out/place.odb
+read_db $out/final.odb
 
 # Every layer the slice uses is closed over its whole area, pins aside, so the
 # top routes over it on M7 only.

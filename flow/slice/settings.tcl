@@ -44,7 +44,10 @@ set south_pin_pitch 1.536
 
 # Power grid
 set rail_width 0.018
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+# The M5 offset keeps every strap pair at least 2.8 um clear of the SRAM pin
+# edges on their logic side, where the M4 pin escapes climb to M5. At 0.3 a
+# pair stood on the pins of way 0 and 0.4 um in front of those of way 2.
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 3.96}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set supply_pin_layer M6
 
@@ -60,3 +63,27 @@ set scan_sync_first {}
 set min_routing_layer M2
 set max_routing_layer M6
 set clock_routing_layers M4-M6
+
+# Clock tree. The SRAM clock pins are taken off the clock while the tree is
+# built and hung on the register tree after it.
+set sram_clock_pin clk
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+
+# Timing repair (ps). The delay cells are free for hold repair alone.
+set setup_margin 10
+set hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Sign-off counts the port delays from a register whose clock arrives about
+# 8 ps earlier at FF than the pin that the flow picks, so input hold reads
+# that much tighter there. The repair on extracted wires asks for more.
+set routed_hold_margin 20
+
+# Fill, in each threshold, since a gap takes the implant of its neighbours.
+# The half-width filler closes gaps of one site.
+set filler_cells {}
+foreach threshold {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$threshold FILLERxp5_ASAP7_75t_$threshold
+}

@@ -1,0 +1,19 @@
+# counter_slice timing view of one corner (VIEW_CORNER), from the final
+# layout and its parasitics
+
+set out $::env(SLICE_DIR)
+set corner $::env(VIEW_CORNER)
+set_thread_count $::env(THREADS)
+
+# One corner a session. With several loaded, every view gets the clock to
+# output of the slowest.
+foreach lib $::env(FLOW_LIBS_$corner) {
+    read_liberty $lib
+}
+read_db $out/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $out/final.spef
+
+write_timing_model -library_name counter_slice_$corner -cell_name counter_slice $out/counter_slice_$corner.lib

@@ -257,7 +257,10 @@ Write-backs
 -----------
 
 A write-back carries a full line. It has two causes: a dirty line leaves the
-cache to make room for a fill, and a sweep writes every halved line. The engine
+cache to make room for a fill, and a sweep writes every halved line. A line
+that has counted no sample since it was read from DRAM or last written back
+is never written back as a victim, so a victim write-back always differs
+from the line in DRAM unless its changed counters have all saturated. The engine
 never holds a write-back back for the hot-page port, the histogram or a fill
 response.
 

@@ -26,7 +26,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"

@@ -1,0 +1,77 @@
+# counter_engine power grid, sourced by floorplan.tcl
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Mesh offsets, from the core's corner to a strap's centre. VDD bumps sit on
+# the die's centre lines every bump_pitch, so VDD straps lie half a mesh pitch
+# either side of those lines and VSS straps on them, which puts two VSS
+# straps under the VSS bumps half a bump pitch over.
+proc mesh_offset {centre core_start} {
+    global mesh_pitch
+    set first [expr {$centre + $mesh_pitch / 2 - $core_start}]
+    expr {$first - floor($first / $mesh_pitch) * $mesh_pitch}
+}
+set mesh_x_offset [mesh_offset [expr {$die_width / 2}] $core_margin]
+set mesh_y_offset [mesh_offset [expr {$die_height / 2}] $core_margin]
+
+# Core grid, with the M9 straps as the supply pins
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_layer -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 -width [dict get $strap_m5 width] -spacing [dict get $strap_m5 spacing] \
+    -pitch [dict get $strap_m5 pitch] -offset [dict get $strap_m5 offset]
+add_pdn_stripe -grid top -layer M6 -width [dict get $strap_m6 width] \
+    -pitch [dict get $strap_m6 pitch] -offset [dict get $strap_m6 offset]
+add_pdn_stripe -grid top -layer M7 -width [dict get $strap_m7 width] \
+    -pitch [dict get $strap_m7 pitch] -offset [dict get $strap_m7 offset]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_y_offset
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_x_offset
+
+# Vias above M5 are spread to the cut spacing of V6 to V8, which the default
+# arrays break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: the M7 straps drop onto their supply pins.
+set slice_pin_layers {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend slice_pin_layers [[$box getTechLayer] getName]
+        }
+    }
+}
+set slice_pin_layers [lsort -unique $slice_pin_layers]
+if {[llength $slice_pin_layers] != 1} {
+    error "slice supply pins on [llength $slice_pin_layers] layers ($slice_pin_layers), expected one"
+}
+set slice_pin_layer [lindex $slice_pin_layers 0]
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
+add_pdn_connect -grid slices -layers [list $slice_pin_layer M7] -cut_pitch 0.08
+
+# M5 and M6 straps stay in the band and the strip. Obstructions that last
+# only while the grid is built keep them out of the channels, whose tracks
+# the far row's wires need. They end half a row gap short of the rows, so
+# that the straps still reach the outermost rails.
+set margin [expr {round($row_gap / 2 * $dbu)}]
+set keep_out {}
+foreach layer {M5 M6} {
+    lappend keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($core_margin * $dbu)}] [expr {$keep_out_y0 + $margin}] \
+        [expr {round($core_x1 * $dbu)}] [expr {$keep_out_y1 - $margin}]]
+}
+pdngen
+foreach obstruction $keep_out {
+    odb::dbObstruction_destroy $obstruction
+}

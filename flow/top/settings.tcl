@@ -1,0 +1,78 @@
+# counter_engine layout settings by stage (um unless named otherwise)
+
+# Floorplan. The die is 3:2 with the long side north. Its width follows from
+# four slices and three channels, its height from the two rows, the channel
+# between them, the south strip and what is left for the north band.
+set site asap7sc7p5t
+set slice_master counter_slice
+set channel_max 12.0
+set side_margins_min 4.0
+set strip_min 10.0
+set band_min 56.0
+set core_margin 1.08
+set row_gap 2.16
+
+# Slices sit on a common multiple of the track pitches of M1 to M7, the site
+# and the row, so that their pins stay on the top's tracks.
+set slice_grid_x 1.728
+set slice_grid_y 4.32
+
+# Taps. The kit allows 30 um from any cell to a tap.
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins. North pins go west to east in the DRAM controller's order, buses from
+# bit 0 up. South pins go in their listed order, centred under the middle.
+set pin_layer M5
+set pin_length 0.384
+set pin_min_tracks 3
+set north_pins {
+    hot_valid hot_ready hot_data
+    sample0_valid sample0_ready sample0_page sample0_write
+    sample1_valid sample1_ready sample1_page sample1_write
+    sample2_valid sample2_ready sample2_page sample2_write
+    sample3_valid sample3_ready sample3_page sample3_write
+    fill_req_valid fill_req_ready fill_req_addr
+    fill_resp_valid fill_resp_ready fill_resp_data
+    wb_valid wb_ready wb_addr wb_data
+}
+set south_pins {
+    clk rst_n apb_clk apb_rst_n
+    apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr
+    scan_en scan_mode scan_in scan_out
+}
+set south_pin_pitch 1.44
+
+# Power grid. Rails on M1 and M2 on the rows, straps on M5 and M6 in the
+# band and the strip, M7 straps over the whole die, which join the slices'
+# supply pins, and an M8 and M9 mesh on top. Supply bumps sit 50 um apart
+# for each rail, VSS half a step diagonally from VDD, and the mesh pitch puts
+# two straps of a net under every bump of that net.
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 pitch 10.8 offset 1.35}
+set strap_m7 {width 0.288 pitch 10.8 offset 2.7}
+set mesh_width 1.6
+set mesh_pitch 10.0
+set bump_pitch 50.0
+set bump_size 16.0
+set supply_layer M9
+
+# Placement. The south strip takes the APB slave, its reset synchroniser and
+# what feeds only them; everything else is placed in the north band. The clk
+# reset synchroniser stays in the band, next to the logic that it resets in
+# one cycle.
+set place_density 0.55
+set strip_seeds {u_apb_slave.* u_apb_reset_sync.*}
+set crossing_buffer BUFx16f_ASAP7_75t_R
+
+# Scan: chains of each clock, by index of scan_in and scan_out. Chains 0 to
+# 31 run inside the slices.
+set scan_chains {clk {32 33 34 35} apb_clk {36}}
+set scan_band 4.32
+set scan_sync_first {*_sync.first*}
+
+# Routing. The slices keep to M1 to M6, so the top has M7 to itself over them.
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_routing_layers M4-M7

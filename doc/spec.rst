@@ -438,6 +438,10 @@ entry, and only while the order FIFO holds more requests than responses that
 are inside the top. It does not wait for the slice that takes the response
 to have room: a response waits in the top instead. It sends the line to all slices with ``fill_valid`` for
 the slice at the head of the order FIFO, when that slice has a landing credit.
+The near row takes the line straight from that register. The far row takes
+it one cycle later from a station register above its column, because its
+wires run on bare M7 over the near slice and missed the cycle by 47 ps at
+placement; landing credits are counted at delivery, before the station.
 
 Write-back path
 ~~~~~~~~~~~~~~~
@@ -460,9 +464,12 @@ The walker copies ``SWEEP_BASE``, ``SWEEP_COUNT``, ``KEEP`` and ``EPOCH`` at
 the start, so later writes to those registers take effect at the next start.
 ``THRESHOLD`` is read as each counter is compared. The walker issues one
 sweep operation per line, through the same slice credits as samples, and
-keeps at most four outstanding: one for each record buffer. A record buffer is freed when its 32 counters have passed the
-histogram and the hot-page extractor, one counter per cycle (33 cycles a
-buffer). The histogram bins are 27 bits, enough for every counter of the
+keeps at most four outstanding: one for each record buffer. A record buffer is freed when its 32 counters have been read out, one
+counter per cycle (33 cycles a buffer), into a read register beside the
+buffers; the counter then goes on to the histogram and the threshold compare,
+which sit by the hot queue at the west end of the band. The walker sees a
+freed buffer one cycle late. Both registers were added after the first top
+placement, where the counter select missed by 63 ps over 340 um of band. The histogram bins are 27 bits, enough for every counter of the
 region, and are read as 32-bit registers. The extractor
 compares each with ``THRESHOLD`` and pushes a report into an eight-entry
 queue; a full queue stops the extractor, which stops the walker and nothing
@@ -567,8 +574,10 @@ north-edge register captures it:
    * - 6
      - data SRAM write
 
-That is 6 of the 8 edges allowed. One more station above each column is left
-in reserve for the far row.
+That is 6 of the 8 edges allowed, as measured by the latency bench in every
+slice. The station above each column that was kept in reserve for the far
+row now carries the fill broadcast, which is not on this path; a station on
+the request path would still fit in the 8 edges.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~

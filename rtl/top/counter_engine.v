@@ -301,6 +301,29 @@ module counter_engine (
         .histogram_bins  (histogram_bins)
     );
 
+    // Far-row fill stations. The broadcast reaches a far slice over the near
+    // one on bare M7, so the far row takes its line one cycle later from a
+    // register above its column. Landing credits are counted at delivery,
+    // before the station, so the extra cycle changes no count.
+    wire [3:0]    far_fill_valid;
+    wire [2047:0] far_fill_data;
+
+    genvar column;
+
+    generate
+        for (column = 0; column < 4; column = column + 1) begin : g_column
+            fill_station u_fill_station (
+                .clk       (clk),
+                .reset_n   (reset_n),
+                .scan_en   (scan_en),
+                .in_valid  (slice_fill_valid[column + 4]),
+                .in_data   (slice_fill_data),
+                .out_valid (far_fill_valid[column]),
+                .out_data  (far_fill_data[512*column +: 512])
+            );
+        end
+    endgenerate
+
     // Slices, near row 0 to 3 and far row 4 to 7, west to east
     counter_slice u_slice_0 (
         .clk             (clk),
@@ -428,8 +451,8 @@ module counter_engine (
         .fill_req_valid  (slice_fill_req_valid[4]),
         .fill_req_line   (slice_fill_req_line[89:72]),
         .fill_req_credit (slice_fill_req_credit[4]),
-        .fill_valid      (slice_fill_valid[4]),
-        .fill_data       (slice_fill_data),
+        .fill_valid      (far_fill_valid[0]),
+        .fill_data       (far_fill_data[511:0]),
         .fill_credit     (slice_fill_credit[4]),
         .wb_valid        (slice_wb_valid[4]),
         .wb_line         (slice_wb_line[89:72]),
@@ -456,8 +479,8 @@ module counter_engine (
         .fill_req_valid  (slice_fill_req_valid[5]),
         .fill_req_line   (slice_fill_req_line[107:90]),
         .fill_req_credit (slice_fill_req_credit[5]),
-        .fill_valid      (slice_fill_valid[5]),
-        .fill_data       (slice_fill_data),
+        .fill_valid      (far_fill_valid[1]),
+        .fill_data       (far_fill_data[1023:512]),
         .fill_credit     (slice_fill_credit[5]),
         .wb_valid        (slice_wb_valid[5]),
         .wb_line         (slice_wb_line[107:90]),
@@ -484,8 +507,8 @@ module counter_engine (
         .fill_req_valid  (slice_fill_req_valid[6]),
         .fill_req_line   (slice_fill_req_line[125:108]),
         .fill_req_credit (slice_fill_req_credit[6]),
-        .fill_valid      (slice_fill_valid[6]),
-        .fill_data       (slice_fill_data),
+        .fill_valid      (far_fill_valid[2]),
+        .fill_data       (far_fill_data[1535:1024]),
         .fill_credit     (slice_fill_credit[6]),
         .wb_valid        (slice_wb_valid[6]),
         .wb_line         (slice_wb_line[125:108]),
@@ -512,8 +535,8 @@ module counter_engine (
         .fill_req_valid  (slice_fill_req_valid[7]),
         .fill_req_line   (slice_fill_req_line[143:126]),
         .fill_req_credit (slice_fill_req_credit[7]),
-        .fill_valid      (slice_fill_valid[7]),
-        .fill_data       (slice_fill_data),
+        .fill_valid      (far_fill_valid[3]),
+        .fill_data       (far_fill_data[2047:1536]),
         .fill_credit     (slice_fill_credit[7]),
         .wb_valid        (slice_wb_valid[7]),
         .wb_line         (slice_wb_line[143:126]),

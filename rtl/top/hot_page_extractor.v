@@ -1,8 +1,9 @@
 // Hot-page extractor. A sweep record lands in the lowest free of four record
 // buffers. The extractor takes one full buffer at a time and reads out one
-// counter a cycle, in counter order, to the histogram and the threshold
-// compare, and frees the buffer after the 32nd. It stops while the hot queue
-// might not take a report.
+// counter a cycle, in counter order, into a read register beside the buffers,
+// and from there to the histogram and the threshold compare, and frees the
+// buffer after the 32nd. It stops while the hot queue might not take a
+// report.
 module hot_page_extractor (
     input  wire         clk,
     input  wire         reset_n,
@@ -26,6 +27,9 @@ module hot_page_extractor (
     reg  [1:0] current;
     reg  [4:0] index;
     reg [25:0] value_page;
+    reg        read_valid;
+    reg [15:0] read_value;
+    reg [25:0] read_page;
 
     // Record buffers
     wire [3:0]    buffer_free = ~buffer_full;
@@ -54,9 +58,10 @@ module hot_page_extractor (
     wire [3:0] lowest_full = buffer_full & (~buffer_full + 4'd1);
     wire [1:0] lowest_full_number = {lowest_full[2] | lowest_full[3], lowest_full[1] | lowest_full[3]};
 
-    // Read-out. The queue must have room for this counter and the one in the
-    // value register, whatever the north port does.
-    wire        advance = active & ({1'b0, queue_count} + {4'd0, value_valid} < 5'd8);
+    // Read-out. The queue must have room for this counter and the two in the
+    // read and value registers, whatever the north port does.
+    wire [4:0]  in_flight = {1'b0, queue_count} + {4'd0, value_valid} + {4'd0, read_valid};
+    wire        advance = active & (in_flight < 5'd8);
     wire        last = index == 5'd31;
     wire [20:0] current_line = buffer_line[21*current +: 21];
     wire [15:0] counter = buffer_data[512*current + 16*index +: 16];
@@ -68,6 +73,7 @@ module hot_page_extractor (
         if (!reset_n) begin
             buffer_full <= 4'd0;
             active <= 1'b0;
+            read_valid <= 1'b0;
             value_valid <= 1'b0;
         end else begin
             buffer_full <= (buffer_full | load) & ~({4{record_freed}} & current_mask);
@@ -76,7 +82,8 @@ module hot_page_extractor (
             end else if (record_freed) begin
                 active <= 1'b0;
             end
-            value_valid <= advance;
+            read_valid <= advance;
+            value_valid <= read_valid;
         end
     end
 
@@ -88,8 +95,12 @@ module hot_page_extractor (
             index <= index + 5'd1;
         end
         if (advance) begin
-            value <= counter;
-            value_page <= {current_line, index};
+            read_value <= counter;
+            read_page <= {current_line, index};
+        end
+        if (read_valid) begin
+            value <= read_value;
+            value_page <= read_page;
         end
     end
 
@@ -97,6 +108,6 @@ module hot_page_extractor (
     assign report_valid = value_valid & (value > threshold);
     assign report = {epoch, value, value_page};
 
-    assign idle = ~active & (buffer_full == 4'd0) & ~value_valid;
+    assign idle = ~active & (buffer_full == 4'd0) & ~read_valid & ~value_valid;
 
 endmodule

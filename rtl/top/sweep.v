@@ -59,6 +59,17 @@ module sweep (
         end
     end
 
+    // The walker sees a freed buffer one cycle late, which only delays its
+    // next operation, to keep the hot queue's count off its issue path.
+    reg record_freed_late;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            record_freed_late <= 1'b0;
+        else
+            record_freed_late <= record_freed;
+    end
+
     sweep_walker u_walker (
         .clk          (clk),
         .reset_n      (reset_n),
@@ -68,7 +79,7 @@ module sweep (
         .op_valid     (op_valid),
         .op_line      (op_line),
         .op_grant     (op_grant),
-        .record_freed (record_freed),
+        .record_freed (record_freed_late),
         .idle         (walker_idle)
     );
 

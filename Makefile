@@ -216,12 +216,11 @@ TOP_SDC := constraints/counter_engine.sdc
 TOP_SOURCES = $(shell sed -e 's@#.*@@' -e 's@//.*@@' -e '/^[+-]/d' $(TOP_FILELIST) 2>/dev/null)
 TOP_SETTINGS := flow/top/settings.tcl
 SLICE_LEF := $(SLICE_DIR)/$(SLICE).lef
-SLICE_LIB_SS := $(SLICE_DIR)/$(SLICE)_ss.lib
+SLICE_LIB_SS := $(SLICE_DIR)/$(SLICE)_SS.lib
 TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS)
 
-# Until the slice has a timing view, its abstract has no Liberty cell, which the
-# layout stages let pass.
-TOP_LAYOUT_ALLOW = $(if $(wildcard $(SLICE_LIB_SS)),,ORD-2011:counter_slice)
+# The top's layout always reads the slice's abstract and its SS view.
+TOP_LAYOUT_ALLOW =
 
 .PHONY: synth-top floorplan-top place-top picture-top clean-top
 
@@ -245,8 +244,8 @@ $(TOP_DIR)/synth.v $(TOP_DIR)/synth_counts.rpt &: $(TOP_DIR)/synth.stamp
 # Floorplan
 TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/power_grid.tcl flow/top/strip.tcl flow/common/scan_swap.tcl $(TOP_SETTINGS)
 
-$(TOP_DIR)/floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(SLICE_LEF)
-	$(call stamp,$(TOP_DIR)/synth.v $(SLICE_LEF) $(wildcard $(SLICE_LIB_SS)) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) $(CELL_LEFS) $(MACRO_LEFS) $(TECH_LEF),$(PNR_VERSION))
+$(TOP_DIR)/floorplan.stamp: FORCE $(TOP_DIR)/synth.v $(SLICE_LEF) $(SLICE_LIB_SS)
+	$(call stamp,$(TOP_DIR)/synth.v $(SLICE_LEF) $(SLICE_LIB_SS) $(TOP_SDC) $(TOP_FLOORPLAN_SCRIPTS) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) $(CELL_LEFS) $(MACRO_LEFS) $(TECH_LEF),$(PNR_VERSION))
 
 $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log,$(TOP_LAYOUT_ALLOW))
@@ -254,8 +253,8 @@ $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.stamp
 # Placement
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/strip.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl $(TOP_SETTINGS)
 
-$(TOP_DIR)/place.stamp: FORCE $(TOP_DIR)/floorplan.odb
-	$(call stamp,$(TOP_DIR)/floorplan.odb $(wildcard $(SLICE_LIB_SS)) $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place*.tcl),$(PNR_VERSION))
+$(TOP_DIR)/place.stamp: FORCE $(TOP_DIR)/floorplan.odb $(SLICE_LIB_SS)
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(SLICE_LIB_SS) $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place*.tcl),$(PNR_VERSION))
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP_DIR)/place.log,$(TOP_LAYOUT_ALLOW))

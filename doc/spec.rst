@@ -676,5 +676,6 @@ unit, request credits, amounts other than one, the tag clear) is listed in
 
 The testbench at the top is self-checking against a reference model of the
 counters, the histogram and the hot reports, written from the interface
-document. Its runs and what each covers are listed in *Testbench of the
-access-counter engine*.
+document. Its runs and what each covers are listed in *Testbench of
+counter_engine*. The increment latency, which no port shows, is measured by
+a bench of its own that watches the data SRAMs' write enables.

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is a layout run that decided something. Times are in ps, slack at
+SS with 5% OCV, the SRAMs' 10% derate and the specification's uncertainty;
+hold is the worse of SS and FF. "Commit" is the commit whose files the run
+was made from. Area is the standard-cell area without fill; the slice's six
+SRAMs add 5,793.5 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 16 9 8 9 9 8 15
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - 1
+     - 93f1f39
+     - slice
+     - placement, ideal clock
+     - +14.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 5,050
+   * - 2
+     - ec3dbb9
+     - slice
+     - routed, filled, GDS
+     - +60.6
+     - 0
+     - +20.1
+     - 0
+     - 0
+     - 5,294
+
+   * - 3
+     - e880267
+     - top
+     - placement, ideal clock
+     - -62.6
+     - -331.7
+     - not timed
+     - not run
+     - not run
+     - not read
+
+Records
+-------
+
+- *Slice: first placement* (run 1)
+- *Slice: first routed layout* (run 2)
+- *Workload at twelve merge entries*
+- *Top: first placement* (run 3)

@@ -53,6 +53,17 @@ SRAMs add 5,793.5 um2.
      - not run
      - not read
 
+   * - 4
+     - ec3dbb9
+     - slice
+     - whole sign-off
+     - +68.8
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 5,294
+
 Records
 -------
 
@@ -60,3 +71,4 @@ Records
 - *Slice: first routed layout* (run 2)
 - *Workload at twelve merge entries*
 - *Top: first placement* (run 3)
+- *Slice: first whole sign-off* (run 4)

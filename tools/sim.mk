@@ -16,7 +16,7 @@ BENCH_SOURCES = $(shell cat $(BENCH_FILELISTS) 2>/dev/null | sed -e 's@#.*@@' -e
 bench_comma := ,
 BENCH_RUNS := test=basic,seed=1 test=tag_word,seed=2 test=sweep,seed=3 test=hot_hold,seed=4 \
   test=one_page,seed=5 test=dram_stall,seed=6 test=reset_core,seed=7 test=reset_apb,seed=8 \
-  test=random,seed=9 test=random,seed=10 test=workload,seed=11
+  test=random,seed=9 test=random,seed=10 test=workload,seed=11 test=every_way,seed=12
 bench_plusargs = +$(subst $(bench_comma), +,$(1))
 bench_seed = $(or $(patsubst seed=%,%,$(filter seed=%,$(subst $(bench_comma), ,$(1)))),1)
 

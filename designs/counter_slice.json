@@ -74,7 +74,8 @@
       "+test=reset_apb +seed=8",
       "+test=random +seed=9",
       "+test=random +seed=10",
-      "+test=workload +seed=11"
+      "+test=workload +seed=11",
+      "+test=every_way +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

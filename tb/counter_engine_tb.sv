@@ -211,6 +211,30 @@ module counter_engine_tb;
   // a sweep has been started and not yet seen to end
   bit sweep_running = 0;
 
+  // Ranges of the sweeps since the engine was last idle. Their records may
+  // still be inside, and only outside them is a write-back known to be a victim.
+  int unsigned window_base[$];
+  int unsigned window_count[$];
+  longint unsigned clean_victims_checked = 0;
+
+  // victims of one slice by set, and a pseudo-LRU model of its sets
+  int unsigned watch_slice = 0;
+  bit victim_log_on = 0;
+  int unsigned victim_log [64][$];
+  int unsigned victim_expected [64][$];
+  int unsigned way_line [64][4];
+  bit way_valid [64][4];
+  bit way_dirty [64][4];
+  bit lru_pair [64];
+  bit lru_way [64][2];
+  int unsigned evicted_lines[$];
+  longint unsigned victims_checked = 0;
+
+  // first fill request and first write-back of each line while watched
+  bit order_watch = 0;
+  longint unsigned watch_fill_cycle [int unsigned];
+  longint unsigned watch_wb_cycle [int unsigned];
+
   // random APB traffic
   bit apb_random_on = 0;
   longint unsigned apb_random_accesses = 0;
@@ -223,6 +247,21 @@ module counter_engine_tb;
   function automatic int unsigned line_of(int unsigned slice, int unsigned set, int unsigned tag);
     int unsigned fold = (tag & 7) ^ ((tag >> 3) & 7) ^ ((tag >> 6) & 7) ^ ((tag >> 9) & 7);
     return (tag << 9) | ((set & 63) << 3) | ((slice ^ fold) & 7);
+  endfunction
+
+  function automatic int unsigned slice_of(int unsigned line);
+    return (line ^ (line >> 9) ^ (line >> 12) ^ (line >> 15) ^ (line >> 18)) & 7;
+  endfunction
+
+  function automatic int unsigned set_of(int unsigned line);
+    return (line >> 3) & 63;
+  endfunction
+
+  function automatic bit in_window(int unsigned line);
+    foreach (window_base[i])
+      if (((line - window_base[i]) & (LINE_COUNT - 1)) < window_count[i])
+        return 1;
+    return 0;
   endfunction
 
   function automatic bit in_records(int unsigned line);
@@ -292,6 +331,8 @@ module counter_engine_tb;
       if (fill_req_valid === 1'b1 && fill_req_ready) begin
         fill_requests++;
         fill_seen[fill_req_addr] = fill_seen.exists(fill_req_addr) ? fill_seen[fill_req_addr] + 1 : 1;
+        if (order_watch && !watch_fill_cycle.exists(fill_req_addr))
+          watch_fill_cycle[fill_req_addr] = cycle;
       end
       if (fill_resp_valid && fill_resp_ready === 1'b1)
         fill_responses++;
@@ -324,6 +365,23 @@ module counter_engine_tb;
     end
     written_stamp[line] = stamp;
     void'(model.check_writeback(line, data));
+
+    // A victim that counted nothing since its fill or last write-back is never
+    // written, so a victim equal to DRAM is an error unless a counter in it
+    // is saturated and may have taken the samples.
+    if (!in_window(line)) begin
+      bit saturated = 0;
+      for (int i = 0; i < 32; i++)
+        if (data[16*i +: 16] == 16'hFFFF)
+          saturated = 1;
+      if (data == older && !saturated)
+        bench_fail($sformatf("victim write-back of line 0x%06h equals its DRAM copy: a clean line was written back", line));
+      clean_victims_checked++;
+    end
+    if (victim_log_on && slice_of(line) == watch_slice)
+      victim_log[set_of(line)].push_back(line);
+    if (order_watch && !watch_wb_cycle.exists(line))
+      watch_wb_cycle[line] = cycle;
     if (records_only && in_records(line)) begin
       void'(model.check_record(line, data));
       record_count[line] = record_count.exists(line) ? record_count[line] + 1 : 1;
@@ -418,6 +476,8 @@ module counter_engine_tb;
     halving_running = 0;
     records_only = 0;
     sweep_running = 0;
+    window_base.delete();
+    window_count.delete();
     foreach (model.touched[line])
       model.load_line(line, u_dram.read_line(line));
   endfunction
@@ -478,6 +538,8 @@ module counter_engine_tb;
                            limit, u_samples.queued(), u_dram.outstanding(), wb_valid, fill_resp_ready));
     watch_hot = 1;
     model.settle();
+    window_base.delete();
+    window_count.delete();
   endtask
 
   task automatic dram_plain();
@@ -507,6 +569,8 @@ module counter_engine_tb;
     records_base = base;
     records_count = count;
     sweep_lines = count;
+    window_base.push_back(base & (LINE_COUNT - 1));
+    window_count.push_back(count);
     model.sweep_start(base, count, keep);
     reg_write(CONTROL, keep ? 3 : 1);
     sweep_running = 1;
@@ -602,9 +666,9 @@ module counter_engine_tb;
       bad += check_dram(line, "DRAM at the end of the run");
     model.reports_complete(1 << 30);
     check_registers("registers at the end of the run");
-    $display("end of run: %0d samples, %0d fills, %0d write-backs, %0d hot reports checked, %0d lines in %0d final sweeps (%0d cycles), %0d counters known only to a range",
-             samples_accepted, fill_requests, writebacks, model.reports_checked, model.touched.num(), bases.size(),
-             cycle - start, model.ranged_counters());
+    $display("end of run: %0d samples, %0d fills, %0d write-backs (%0d known victims), %0d hot reports checked, %0d lines in %0d final sweeps (%0d cycles), %0d counters known only to a range",
+             samples_accepted, fill_requests, writebacks, clean_victims_checked, model.reports_checked, model.touched.num(),
+             bases.size(), cycle - start, model.ranged_counters());
   endtask
 
   task automatic finish_run();
@@ -1224,10 +1288,13 @@ module counter_engine_tb;
     int unsigned evicting[$];
     int unsigned streaming[$];
 
-    for (int tag = 0; tag < 6; tag++)
+    // tags 0 and 'h200 differ only in line bit 18, the others set the high bits
+    int unsigned tags [6] = '{'h000, 'h001, 'h200, 'h5A5, 'hA5A, 'hFFF};
+
+    foreach (tags[t])
       for (int set = 0; set < 4; set++)
         for (int low = 0; low < 8; low++)
-          evicting.push_back((tag << 9) | (set << 3) | low);
+          evicting.push_back((tags[t] << 9) | (set << 3) | low);
     // sets 32 to 39: no victim of the evicting lines can come from these
     for (int i = 0; i < 64; i++)
       streaming.push_back('h30100 + i);
@@ -1264,6 +1331,304 @@ module counter_engine_tb;
     apb_random_on = 0;
     $display("random APB accesses: %0d, %0d of them writes of the sweep range during a sweep",
              apb_random_accesses, apb_range_writes);
+  endtask
+
+  // Every set and way of one slice
+  localparam int unsigned EVERY_WAY_SLICE = 5;
+
+  function automatic void lru_touch(int unsigned set, int unsigned way);
+    lru_pair[set] = (way < 2);
+    lru_way[set][way / 2] = !way[0];
+  endfunction
+
+  function automatic int unsigned lru_victim(int unsigned set);
+    for (int way = 0; way < 4; way++)
+      if (!way_valid[set][way])
+        return way;
+    return 2 * lru_pair[set] + lru_way[set][lru_pair[set]];
+  endfunction
+
+  function automatic int way_of(int unsigned set, int unsigned line);
+    for (int way = 0; way < 4; way++)
+      if (way_valid[set][way] && way_line[set][way] == line)
+        return way;
+    return -1;
+  endfunction
+
+  function automatic void clear_ways();
+    for (int set = 0; set < 64; set++) begin
+      for (int way = 0; way < 4; way++) begin
+        way_valid[set][way] = 0;
+        way_dirty[set][way] = 0;
+      end
+      victim_log[set].delete();
+      victim_expected[set].delete();
+    end
+  endfunction
+
+  // Hits and misses of one set go on one lane in order, and a batch holds
+  // all its hits of a set before its misses: a slice serves requests in order,
+  // but a miss changes the set only when its fill installs.
+  function automatic void way_hit(int unsigned line, int unsigned index);
+    int unsigned set = set_of(line);
+    int way = way_of(set, line);
+    if (way < 0) begin
+      bench_fail($sformatf("every_way: line 0x%06h is not cached in the set model", line));
+      return;
+    end
+    way_dirty[set][way] = 1;
+    lru_touch(set, way);
+    u_samples.push(set % 4, line * 32 + index, index[0]);
+  endfunction
+
+  function automatic void way_miss(int unsigned line, int unsigned index);
+    int unsigned set = set_of(line);
+    int unsigned way = lru_victim(set);
+    if (way_valid[set][way]) begin
+      evicted_lines.push_back(way_line[set][way]);
+      if (way_dirty[set][way])
+        victim_expected[set].push_back(way_line[set][way]);
+    end
+    way_line[set][way] = line;
+    way_valid[set][way] = 1;
+    way_dirty[set][way] = 1;
+    lru_touch(set, way);
+    u_samples.push(set % 4, line * 32 + index, index[1]);
+  endfunction
+
+  function automatic string line_list(int unsigned lines[$]);
+    string text = "";
+    foreach (lines[i])
+      text = {text, $sformatf(" 0x%06h", lines[i])};
+    return (lines.size() == 0) ? " none" : text;
+  endfunction
+
+  // every victim of the batch, in order, is the one the pseudo-LRU model predicts
+  function automatic void check_victims(string step);
+    int bad = 0;
+    for (int set = 0; set < 64; set++) begin
+      bit same = victim_log[set].size() == victim_expected[set].size();
+      foreach (victim_log[set][i])
+        if (same && victim_log[set][i] != victim_expected[set][i])
+          same = 0;
+      if (!same) begin
+        bad++;
+        if (bad <= 4)
+          bench_fail($sformatf("every_way %s: set %0d of slice %0d wrote back%s, expected%s",
+                               step, set, watch_slice, line_list(victim_log[set]), line_list(victim_expected[set])));
+      end
+      victims_checked += victim_expected[set].size();
+      victim_log[set].delete();
+      victim_expected[set].delete();
+    end
+  endfunction
+
+  task automatic drain(int unsigned quiet = 80);
+    longint unsigned start = cycle;
+    while ((!u_samples.idle() || u_dram.outstanding() != 0 || cycle - last_activity < quiet) && cycle - start < 40000)
+      @(posedge clk);
+    if (cycle - start >= 40000)
+      bench_fail($sformatf("every_way: engine not idle after 40000 cycles, %0d samples queued, %0d fills outstanding",
+                           u_samples.queued(), u_dram.outstanding()));
+  endtask
+
+  task automatic test_every_way();
+    int unsigned slice = EVERY_WAY_SLICE;
+    // tags of A and B, and of C and D, differ only in bit 9 (line bit 18)
+    int unsigned tag_a = 'h480, tag_b = 'h680, tag_c = 'h97C, tag_d = 'hB7C, tag_e = 'hE6B;
+    int unsigned touch [4][3] = '{'{0, 2, 0}, '{3, 1, 0}, '{0, 1, 3}, '{2, 0, 0}};
+    int unsigned touches [4] = '{2, 2, 3, 2};
+    int unsigned next_tag [64];
+    int unsigned dirty_lines[$];
+    bit resampled [10];
+    int unsigned exercised = 0;
+    int bad = 0;
+
+    watch_slice = slice;
+    clear_ways();
+    victim_log_on = 1;
+    u_dram.latency_min = 10;
+    u_dram.latency_max = 30;
+
+    // installs only: A0 to A3 fill ways 0 to 3, B0 to B3 evict each of them dirty
+    for (int set = 0; set < 64; set++)
+      for (int i = 0; i < 8; i++)
+        way_miss(line_of(slice, set, ((i < 4) ? tag_a : tag_b) + i % 4), (set + i) % 32);
+    drain();
+    check_victims("installs");
+
+    // pseudo-LRU: a way touched and then one of the other pair leaves its partner as victim
+    // The C line that lands in way (set / 4) % 4 takes tag_c, so that one
+    // sweep of that tag's 512 lines cleans exactly one way of every set.
+    for (int set = 0; set < 64; set++)
+      next_tag[set] = 1;
+    for (int step = 0; step < 4; step++) begin
+      for (int set = 0; set < 64; set++) begin
+        int unsigned tag = tag_c;
+        for (int i = 0; i < touches[step]; i++)
+          way_hit(way_line[set][touch[step][i]], (set + 3 * i) % 32);
+        if (lru_victim(set) != (set / 4) % 4) begin
+          tag = tag_c + next_tag[set];
+          next_tag[set]++;
+        end
+        way_miss(line_of(slice, set, tag), (set + step) % 32);
+      end
+      drain();
+      check_victims($sformatf("pseudo-LRU step %0d", step));
+    end
+
+    // A snapshot sweep leaves one way of every set clean. In sets with bit 1
+    // clear it then takes one hit, and four D lines evict all four ways: every
+    // way is written back but the clean ones.
+    quiesce();
+    victim_log_on = 0;
+    u_dram.latency_min = 4;
+    u_dram.latency_max = 4;
+    sweep(tag_c << 9, 512, 1, 1, 0);
+    quiesce();
+    victim_log_on = 1;
+    u_dram.latency_min = 10;
+    u_dram.latency_max = 30;
+    for (int set = 0; set < 64; set++) begin
+      int clean = way_of(set, line_of(slice, set, tag_c));
+      if (clean != (set / 4) % 4)
+        bench_fail($sformatf("every_way: set %0d holds its swept line in way %0d", set, clean));
+      way_dirty[set][clean] = 0;
+      if ((set & 2) == 0)
+        way_hit(line_of(slice, set, tag_c), set % 32);
+      for (int i = 0; i < 4; i++)
+        way_miss(line_of(slice, set, tag_d + i), (set + 5 * i) % 32);
+    end
+    drain();
+    check_victims("after a snapshot");
+
+    // every evicted line is in DRAM, exact
+    quiesce();
+    $display("every_way: sets and ways done at cycle %0d", cycle);
+    foreach (evicted_lines[i])
+      bad += check_dram(evicted_lines[i], "every_way: DRAM of an evicted line");
+    $display("every_way: %0d victims in order, %0d evicted lines exact in DRAM, %0d bad", victims_checked,
+             evicted_lines.size(), bad);
+    foreach (evicted_lines[i])
+      model.touched.delete(evicted_lines[i]);
+
+    $display("every_way: write-backs held from cycle %0d", cycle);
+
+    // With wb_ready low, ten misses evict dirty D lines (line bit 18 set).
+    // Their fill requests leave before any record is in the top, whose hold
+    // would stop them. The D lines are then sampled again, the last evicted
+    // first, and ten misses leave two merge entries free for them.
+    victim_log_on = 0;
+    order_watch = 1;
+    watch_fill_cycle.delete();
+    watch_wb_cycle.delete();
+    u_dram.wb_hold = 1;
+    for (int set = 0; set < 10; set++) begin
+      dirty_lines.push_back(way_line[set][lru_victim(set)]);
+      u_samples.push(set % 4, line_of(slice, set, tag_e) * 32 + set, 0);
+    end
+    wait_cycles(400);
+    for (int i = 0; i < 10; i++) begin
+      int last = -1;
+      longint unsigned latest = 0;
+      for (int set = 0; set < 10; set++) begin
+        int unsigned line = line_of(slice, set, tag_e);
+        if (!resampled[set] && (last < 0 || (watch_fill_cycle.exists(line) && watch_fill_cycle[line] > latest))) begin
+          last = set;
+          latest = watch_fill_cycle.exists(line) ? watch_fill_cycle[line] : 0;
+        end
+      end
+      resampled[last] = 1;
+      u_samples.push(0, dirty_lines[last] * 32 + i, 1);
+    end
+    wait_cycles(300);
+    u_dram.wb_hold = 0;
+    drain();
+    order_watch = 0;
+    foreach (dirty_lines[i]) begin
+      int unsigned line = dirty_lines[i];
+      if (watch_fill_cycle.exists(line)) begin
+        exercised++;
+        if (!watch_wb_cycle.exists(line) || watch_wb_cycle[line] >= watch_fill_cycle[line])
+          bench_fail($sformatf("every_way: fill request for line 0x%06h at cycle %0d, before its victim write-back (%s)",
+                               line, watch_fill_cycle[line],
+                               watch_wb_cycle.exists(line) ? $sformatf("cycle %0d", watch_wb_cycle[line]) : "none"));
+      end
+    end
+    $display("every_way: %0d of %0d lines evicted under wb_ready low were fetched again", exercised, dirty_lines.size());
+    if (exercised < 4)
+      bench_fail("every_way: fewer than 4 evicted lines were fetched again under wb_ready low; the case was not reached");
+
+    // the D and E lines stay cached and unchecked
+    for (int set = 0; set < 64; set++)
+      for (int i = 0; i < 4; i++)
+        model.touched.delete(line_of(slice, set, tag_d + i));
+    for (int set = 0; set < 10; set++)
+      model.touched.delete(line_of(slice, set, tag_e));
+
+    saturate_at_install(slice, tag_e);
+    fill_merge_entries(slice, tag_e);
+  endtask
+
+  // Counters near 65,535 in DRAM take more samples than their headroom while
+  // the fill is outstanding, so the install itself must saturate.
+  task automatic saturate_at_install(int unsigned slice, int unsigned tag);
+    int unsigned spare = line_of(slice ^ 1, 24, tag);
+
+    // the spare line is cached first, so that it never waits for a fill
+    u_samples.push(0, spare * 32);
+    quiesce();
+    $display("every_way: saturation at install from cycle %0d", cycle);
+    u_dram.latency_min = 10;
+    u_dram.latency_max = 10;
+    u_dram.response_hold = 1;
+    for (int set = 24; set < 32; set++) begin
+      int unsigned line = line_of(slice ^ 2, set, tag);
+      bit [511:0] data;
+      for (int i = 0; i < 32; i++)
+        data[16*i +: 16] = 65520 + (5 * i + set) % 16;
+      preload(line, data);
+      for (int i = 0; i < 32; i++)
+        push_together(line * 32 + i, 1 + (3 * i + set) % 14, spare);
+    end
+    while (!u_samples.idle())
+      @(posedge clk);
+    wait_cycles(100);
+    u_dram.response_hold = 0;
+    quiesce();
+  endtask
+
+  // The four lanes offer a page in the same cycles, so that steer combines
+  // them, and a lane with no sample of it left names another slice meanwhile.
+  function automatic void push_together(int unsigned page, int unsigned count, int unsigned spare);
+    for (int round = 0; round < (count + 3) / 4; round++)
+      for (int lane = 0; lane < 4; lane++)
+        u_samples.push(lane, (4 * round + lane < count) ? page : spare * 32 + lane, lane[1]);
+  endfunction
+
+  // Twelve missing lines of one slice take every merge entry while their
+  // fills are held, with samples on every counter (15 each, one counter 200),
+  // and two more wait for a free entry.
+  task automatic fill_merge_entries(int unsigned slice, int unsigned tag);
+    int unsigned spare = line_of(slice ^ 1, 24, tag);
+    $display("every_way: merge entries from cycle %0d", cycle);
+    u_dram.latency_min = 10;
+    u_dram.latency_max = 10;
+    u_dram.response_hold = 1;
+    for (int entry = 0; entry < 14; entry++) begin
+      int unsigned line = line_of(slice, 24 + entry, tag);
+      for (int i = 0; i < 32; i++)
+        push_together(line * 32 + i, (i == (7 * entry) % 32) ? 200 : 15, spare);
+      if (entry == 11) begin
+        while (!u_samples.idle())
+          @(posedge clk);
+        wait_cycles(100);
+      end
+    end
+    wait_cycles(300);
+    u_dram.response_hold = 0;
+    quiesce();
+    dram_plain();
   endtask
 
   // R5, R6: sustained throughput at a 10% miss rate
@@ -1322,6 +1687,7 @@ module counter_engine_tb;
       "reset_apb": test_reset_apb();
       "random": test_random();
       "workload": test_workload();
+      "every_way": test_every_way();
       default: bench_fail($sformatf("no test named %s", test_name));
     endcase
     final_check();

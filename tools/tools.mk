@@ -33,7 +33,7 @@ endef
 # by which the run ends, so a stage also fails on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal placement or an open supply.
 define layout
-	$(PNR) --no-guess $(if $(3),--allow $(3)) --run-record $(basename $(2)).json -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	$(PNR) --no-guess $(if $(3),--allow '$(3)') --run-record $(basename $(2)).json -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	  || { tail -30 $(2); exit 1; }
 endef
 
@@ -53,3 +53,9 @@ FLOW_HOOKS := tools/hooks
 # density rules of the technology LEF alone, since blocks get no metal fill,
 # and the kit has no antenna rules to check.
 BACK_END_ALLOW := STA-1140:fakeram,STA-1122:XOR2,STA-1122:XNOR2,DRT-9890:DENSITY,ANT-9700
+
+# The top's stages also let pass its twelve APB inputs that nothing reads
+# (apb_paddr[1:0], apb_pwdata[31:22]). Once the tree is built, laypnr counts
+# an input port with a delay and no load as an unconstrained endpoint. The
+# count is part of the text, so any other such endpoint still stops the run.
+TOP_BACK_END_ALLOW := $(BACK_END_ALLOW),STA-9764:12 unconstrained endpoint(s)

@@ -1,0 +1,5 @@
+# The top's trees, with the skew bound of cts_tree.tcl. The constraints cut
+# hold both ways between clk and apb_clk, so neither tree is made to wait for
+# the other to spare hold cells (-no_tree_balance).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -no_tree_balance

@@ -33,9 +33,13 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
-# Drivers and loads
+# Drivers and loads. A far-row slice drives each output to a register in the
+# north band, over about 170 um of bare M7 above the near slice and up to
+# 20 um in the band. At the kit's estimate of 0.173 fF/um that is 33 fF, and
+# the register or buffer pin adds about 1 fF, so every output is loaded with
+# 35 fF. The near row sees less, but all eight slices share one layout.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+set_load 35 [all_outputs]
 
 # Port budgets. The top registers its side of every port and keeps 650 ps of the
 # cycle, counted from the mean clock arrival at our port registers.

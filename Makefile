@@ -42,6 +42,8 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
 include ci.mk
+include checks.mk
+include tools/checks.mk
 
 # Content stamps. A stage reruns when the bytes of its inputs or its settings
 # change, never because a checkout touched their dates.
@@ -217,7 +219,8 @@ TOP_SOURCES = $(shell sed -e 's@#.*@@' -e 's@//.*@@' -e '/^[+-]/d' $(TOP_FILELIS
 TOP_SETTINGS := flow/top/settings.tcl
 SLICE_LEF := $(SLICE_DIR)/$(SLICE).lef
 SLICE_LIB_SS := $(SLICE_DIR)/$(SLICE)_SS.lib
-TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS)
+SLICE_LIB_FF := $(SLICE_DIR)/$(SLICE)_FF.lib
+TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF)
 
 # The top's layout always reads the slice's abstract and its SS view.
 TOP_LAYOUT_ALLOW =
@@ -251,7 +254,8 @@ $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP_DIR)/floorplan.log,$(TOP_LAYOUT_ALLOW))
 
 # Placement
-TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/strip.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl $(TOP_SETTINGS)
+TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/strip.tcl flow/top/interface_report.tcl flow/common/scan_stitch.tcl \
+  flow/common/timing_report.tcl $(TOP_SETTINGS) $(wildcard $(FLOW_HOOKS)/repair_settings.tcl)
 
 $(TOP_DIR)/place.stamp: FORCE $(TOP_DIR)/floorplan.odb $(SLICE_LIB_SS)
 	$(call stamp,$(TOP_DIR)/floorplan.odb $(SLICE_LIB_SS) $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place*.tcl),$(PNR_VERSION))
@@ -271,3 +275,64 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/picture.stamp
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# Top back end: clock tree, routing, fill and GDS, and the bumps for sign-off.
+# Hold is repaired at SS and FF, so these stages read both corners, the
+# slices by their view at each.
+TOP_BACK_SCRIPTS := flow/top/corners.tcl flow/common/corners.tcl flow/top/strip.tcl flow/top/interface_report.tcl \
+  flow/common/timing_report.tcl flow/common/stage_report.tcl $(TOP_SETTINGS) $(wildcard $(FLOW_HOOKS)/repair_settings.tcl)
+TOP_BACK_LIBS := $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+
+.PHONY: cts-top route-top final-top gds-top bumps-top
+
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.odb flow/top/bumps.toml
+gds-top: $(TOP_DIR)/final.gds
+bumps-top: flow/top/bumps.toml
+
+# Clock tree and the timing repair behind it
+$(TOP_DIR)/cts.stamp: FORCE $(TOP_DIR)/place.odb $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+	$(call stamp,$(TOP_DIR)/place.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_BACK_SCRIPTS) $(TOP_BACK_LIBS) $(wildcard $(FLOW_HOOKS)/top_tree.tcl $(FLOW_HOOKS)/top_reports.tcl),$(PNR_VERSION))
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log,$(TOP_BACK_END_ALLOW))
+	sed -n '1,4p' $(TOP_DIR)/cts_timing.rpt
+	grep -A4 '^Slack by corner' $(TOP_DIR)/cts_timing.rpt
+
+# Global and detailed routing, signals on M2 to M7
+$(TOP_DIR)/route.stamp: FORCE $(TOP_DIR)/cts.odb
+	$(call stamp,$(TOP_DIR)/cts.odb $(TOP_SDC) flow/top/route.tcl $(TOP_BACK_SCRIPTS) $(wildcard $(FLOW_HOOKS)/route_repair.tcl $(FLOW_HOOKS)/top_reports.tcl),$(PNR_VERSION))
+
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/route.tcl,$(TOP_DIR)/route.log,$(TOP_BACK_END_ALLOW))
+	grep -A4 '^Slack by corner' $(TOP_DIR)/route_timing.rpt
+
+# Fill, final database, DEF, netlist and parasitics
+$(TOP_DIR)/final.stamp: FORCE $(TOP_DIR)/route.odb
+	$(call stamp,$(TOP_DIR)/route.odb $(TOP_SDC) flow/top/final.tcl $(TOP_BACK_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(FLOW_HOOKS)/top_reports.tcl),$(PNR_VERSION))
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
+	$(TOP_LAYOUT_ENV) $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log,$(TOP_BACK_END_ALLOW))
+	grep -A4 '^Slack by corner' $(TOP_DIR)/final_timing.rpt
+
+# GDS: the DEF merged with the cell layouts and the slice's own GDS, which
+# replaces its abstract in each of the eight places
+$(TOP_DIR)/gds.stamp: FORCE $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds
+	$(call stamp,$(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/common/merge_gds.py $(SLICE_CELL_GDS) $(SLICE_LAYER_TECH) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF),$(SLICE_GDS_OPTIONS) $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null))
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
+	$(PYTHON_EXE) flow/common/merge_gds.py --def $(TOP_DIR)/final.def --tech $(SLICE_LAYER_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_LEF) --gds $(SLICE_CELL_GDS) \
+	  --blocks $(SLICE_DIR)/final.gds $(SLICE_GDS_OPTIONS) \
+	  --out $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+	tail -3 $(TOP_DIR)/gds.log
+
+# Supply bumps as the sign-off's source points, remade with each floorplan.
+# The sign-off configuration includes the file, so it is kept with the sources.
+$(TOP_DIR)/bumps.stamp: FORCE $(TOP_DIR)/floorplan.odb
+	$(call stamp,$(TOP_DIR)/floorplan.odb flow/top/bumps.tcl $(TOP_SETTINGS),$(PNR_VERSION))
+
+flow/top/bumps.toml: $(TOP_DIR)/bumps.stamp
+	$(TOP_LAYOUT_ENV) $(call layout_script,flow/top/bumps.tcl,$(TOP_DIR)/bumps.log)
+	tail -1 $(TOP_DIR)/bumps.log

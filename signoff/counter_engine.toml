@@ -1,5 +1,5 @@
 # Sign-off of the access-counter engine top, with the slices as hardened blocks
-include = "signoff/counter_engine.limits.toml"
+include = ["signoff/counter_engine.limits.toml", "flow/top/bumps.toml"]
 design = "design.json"
 
 [files]

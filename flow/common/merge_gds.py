@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stream a routed DEF to GDS with the layouts of its cells."""
+"""Stream a routed DEF to GDS with the layouts of its cells and blocks."""
 
 import argparse
 import re
@@ -14,6 +14,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
+    parser.add_argument("--blocks", nargs="*", default=[], help="layouts of hardened blocks, with their own cells")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
     parser.add_argument("--pin-datatype", type=int, required=True, help="datatype of the DEF's pins")
     parser.add_argument("--drawn-datatype", type=int, default=0, help="datatype of drawn metal")
@@ -42,6 +43,14 @@ def main():
             cell.clear()
     for path in args.gds:
         layout.read(path)
+        print(f"read {path}")
+
+    # A block's layout holds the kit's cells too. Its copies overwrite those
+    # read above rather than add a second set of shapes to them.
+    block_options = db.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+    for path in args.blocks:
+        layout.read(path, block_options)
         print(f"read {path}")
 
     merged = db.Layout()

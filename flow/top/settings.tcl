@@ -76,3 +76,22 @@ set scan_sync_first {*_sync.first*}
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M7
+
+# Clock tree. The slices' clock pins stay on the tree. Their views give the
+# insertion delay inside each slice, which the tree builder balances against
+# the top's registers.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 30
+
+# Timing repair (ps). The delay cells are free for hold repair alone.
+set setup_margin 10
+set hold_margin 10
+set routed_hold_margin 15
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Fill, in each threshold. The half-width filler closes gaps of one site.
+set filler_cells {}
+foreach threshold {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$threshold FILLERxp5_ASAP7_75t_$threshold
+}

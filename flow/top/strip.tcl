@@ -79,12 +79,13 @@ proc strip_members {block seeds} {
     }
 
     # Gates whose loads are all members or south ports join too, back
-    # through their input cones as far as the registers.
+    # through their input cones as far as the registers. Clock nets count,
+    # so that the tree's buffers of the strip's registers stay with them.
     while {[llength $queue]} {
         set queue [lassign $queue inst]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
                 continue
             }
             set driver [$net getFirstOutput]

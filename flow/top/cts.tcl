@@ -1,0 +1,68 @@
+# counter_engine clock tree and timing repair
+
+source flow/top/settings.tcl
+set out $::env(TOP_DIR)
+set_thread_count $::env(THREADS)
+
+source flow/top/corners.tcl
+read_db $out/place.odb
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_dont_use $::env(DONT_USE)
+if {[file exists $::env(FLOW_HOOKS)/repair_settings.tcl]} {
+    source $::env(FLOW_HOOKS)/repair_settings.tcl
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/top/strip.tcl
+set strip_region [$block findRegion strip]
+
+# Trees, through the hook where the tree builder takes a limit on skew
+if {[file exists $::env(FLOW_HOOKS)/top_tree.tcl]} {
+    source $::env(FLOW_HOOKS)/top_tree.tcl
+} else {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+}
+set_propagated_clock [all_clocks]
+
+# Port budgets follow the tree from here on.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+# Clock buffers join no region, so the strip's membership is worked out
+# again before each legalization.
+fill_strip $block $strip_region $strip_seeds
+detailed_placement
+estimate_parasitics -placement
+
+# Repair: slew and load, then setup at SS, then hold at SS and FF
+repair_design
+fill_strip $block $strip_region $strip_seeds
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+fill_strip $block $strip_region $strip_seeds
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set timing_title "Clock tree timing, SS, propagated clocks, 5% OCV, SRAM derate 10%"
+set timing_file $out/cts_timing.rpt
+source flow/common/timing_report.tcl
+source flow/common/stage_report.tcl
+source flow/top/interface_report.tcl
+
+set stage cts
+if {[file exists $::env(FLOW_HOOKS)/top_reports.tcl]} {
+    source $::env(FLOW_HOOKS)/top_reports.tcl
+}
+
+write_db $out/cts.odb
+write_def $out/cts.def

@@ -18,9 +18,20 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: the M5 straps run over them and join their M4 rails.
-define_pdn_grid -name sram -macro -cells [list $data_sram $tag_sram] -voltage_domains CORE \
+# Data SRAMs: the core's M5 straps run over them and join their M4 rails.
+define_pdn_grid -name data_sram -macro -cells $data_sram -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid data_sram -layers {M4 M5}
+
+# Tag SRAMs stand in the middle of the slice, farthest from the edges, and
+# the core straps cross each of them only two or three times. Their own M5
+# straps join every rail to M6 at a finer pitch.
+define_pdn_grid -name tag_sram -macro -cells $tag_sram -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid tag_sram -layer M5 -width [dict get $strap_tag_m5 width] \
+    -spacing [dict get $strap_tag_m5 spacing] -pitch [dict get $strap_tag_m5 pitch] \
+    -offset [dict get $strap_tag_m5 offset]
+add_pdn_connect -grid tag_sram -layers {M4 M5}
+add_pdn_connect -grid tag_sram -layers {M5 M6}
 
 pdngen

@@ -49,6 +49,7 @@ set rail_width 0.018
 # pair stood on the pins of way 0 and 0.4 um in front of those of way 2.
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 3.96}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_tag_m5 {width 0.12 spacing 0.072 pitch 1.728 offset 0.5}
 set supply_pin_layer M6
 
 # Placement

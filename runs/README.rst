@@ -64,6 +64,47 @@ SRAMs add 5,793.5 um2.
      - 0
      - 5,294
 
+   * - 5
+     - 5b939d1
+     - slice
+     - routed, outputs loaded with 35 fF
+     - +33.6
+     - 0
+     - +20.1
+     - 0
+     - 0
+     - 5,350
+   * - 6
+     - 252edad
+     - top
+     - placement, ideal clock
+     - +56.8
+     - 0
+     - not timed
+     - not run
+     - not run
+     - not read
+   * - 7
+     - 252edad
+     - top
+     - routed, filled, GDS
+     - -0.9 (sign-off -85.7)
+     - -0.9
+     - +15.4
+     - 0
+     - 0
+     - not read
+   * - 8
+     - this record's commit
+     - slice
+     - routed, tag SRAM straps
+     - +43.8
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 5,362
+
 Records
 -------
 
@@ -72,3 +113,5 @@ Records
 - *Workload at twelve merge entries*
 - *Top: first placement* (run 3)
 - *Slice: first whole sign-off* (run 4)
+- *Top: first routed layout* (runs 6 and 7)
+- *Slice: straps over the tag SRAMs* (run 8)

@@ -95,7 +95,7 @@ SRAMs add 5,793.5 um2.
      - 0
      - not read
    * - 8
-     - this record's commit
+     - e470306
      - slice
      - routed, tag SRAM straps
      - +43.8

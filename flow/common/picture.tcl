@@ -1,7 +1,11 @@
 # Picture of a layout from its DEF
 
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+set block_lefs {}
+if {[info exists ::env(PICTURE_BLOCK_LEFS)]} {
+    set block_lefs $::env(PICTURE_BLOCK_LEFS)
+}
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $block_lefs] {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
@@ -12,4 +16,8 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options [file normalize $::env(PICTURE_FILE)]
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options [file normalize $::env(PICTURE_FILE)]

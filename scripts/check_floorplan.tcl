@@ -373,6 +373,12 @@ proc buffered_sinks {net} {
                 if {$next ne "NULL"} {
                     lappend nets [list $next [expr {$kind in {INV CKINV} ? !$inverted : $inverted}]]
                 }
+            } elseif {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                # A chain's end gate, which passes the chain while scan_en is high
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend nets [list $next $inverted]
+                }
             } else {
                 lappend sinks [list $inst [[$iterm getMTerm] getName] $inverted]
             }

@@ -267,6 +267,11 @@ class Graph:
                     output = self.pin(instance, "Y")
                     if output is not None:
                         todo.append((output, inverted ^ bool(INVERTER.match(master))))
+                elif pin == "A" and instance.lstrip("\\").startswith("scan_out_gate_"):
+                    # a chain's end gate, open while scan_en is high
+                    output = self.pin(instance, "Y")
+                    if output is not None:
+                        todo.append((output, inverted))
                 elif pin == "SI" and SCAN_FLOP.match(master):
                     ends.append(("flop", instance, pin, inverted))
         return ends

@@ -68,6 +68,16 @@ proc first_stage {inst patterns} {
     return 0
 }
 
+# Gate of each chain's end
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+if {$scan_out_gate_master eq "NULL"} {
+    error "no AND2x2_ASAP7_75t_R in the libraries"
+}
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+if {$scan_enable_net eq "NULL"} {
+    error "scan_en drives nothing"
+}
+
 # Scan flops by clock
 set by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -141,10 +151,21 @@ dict for {clock indexes} $scan_chains {
             incr stage
         }
 
-        # The last QN to scan_out, whose tie-off goes
+        # The last QN reaches scan_out through an AND with scan_en, whose
+        # tie-off goes. The last flop may have no reset, so without the gate
+        # scan_out would be unknown after reset in functional mode, where the
+        # RTL ties it low.
         set tie_net [$scan_out getNet]
         $scan_out disconnect
-        $scan_out connect $net
+        set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$index"]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $scan_enable_net
+        set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+        [$gate findITerm Y] connect $gated_net
+        $scan_out connect $gated_net
+        lassign [flop_center [lindex $order end]] gate_x gate_y
+        $gate setLocation $gate_x $gate_y
+        $gate setPlacementStatus PLACED
         set dangling [list $tie_net]
         while {[llength $dangling]} {
             set dangling [lassign $dangling old]
@@ -175,6 +196,8 @@ dict for {clock indexes} $scan_chains {
         lappend report [list $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
     }
 }
+
+global_connect
 
 puts "Scan chains:"
 foreach entry $report {

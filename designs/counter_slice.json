@@ -40,6 +40,7 @@
       "rtl/top/fill_request_buffer.v",
       "rtl/top/fill_request_merge.v",
       "rtl/top/fill_response.v",
+      "rtl/top/fill_station.v",
       "rtl/top/writeback_input.v",
       "rtl/top/merge_stage.v",
       "rtl/top/writeback_merge.v",

@@ -115,3 +115,4 @@ Records
 - *Slice: first whole sign-off* (run 4)
 - *Top: first routed layout* (runs 6 and 7)
 - *Slice: straps over the tag SRAMs* (run 8)
+- *Own checks on the routed layouts*

@@ -33,7 +33,33 @@ if {[file exists $::env(FLOW_HOOKS)/cts_tree.tcl]} {
 }
 set_propagated_clock [all_clocks]
 
-# Each SRAM takes the clock of the register nearest to its clock pin.
+# A clock net that reaches the clock port through buffers and inverters
+# alone, with no clock gate on the way
+proc ungated_clock {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[$net getBTermCount] > 0} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Each SRAM takes the clock of the register nearest to its clock pin, among
+# the registers on the free-running clock. A register behind a clock gate
+# would stop the SRAM's clock with its enable, and the tag clear after reset
+# would then miss its writes.
 proc nearest_register_clock {block x y} {
     set best ""
     set best_distance inf
@@ -47,7 +73,7 @@ proc nearest_register_clock {block x y} {
                 continue
             }
             set net [$pin getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated_clock $net]} {
                 continue
             }
             lassign [$pin getAvgXY] found px py
@@ -63,6 +89,9 @@ proc nearest_register_clock {block x y} {
 foreach pin $sram_clocks {
     lassign [$pin getAvgXY] found x y
     set net [nearest_register_clock $block $x $y]
+    if {$net eq ""} {
+        error "no register on the free-running clock for [[$pin getInst] getName]"
+    }
     $pin connect $net
     puts [format "%s/%s on %s" [[$pin getInst] getName] $sram_clock_pin [$net getName]]
 }

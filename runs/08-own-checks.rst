@@ -53,9 +53,8 @@ reads the slices' Liberty views and extracts its own parasitics, reads
 -85.7 ps on the rst_n bound; the two differ in the parasitics and in the
 reference of the mean clock arrival, and the gap is not explained yet.
 
-The routed slice with the new chain-end gates passes the scan-shift check,
-but its four-state reset run loses its control outputs to X after the first
-fill request, which neither the RTL nor the synthesized slice does. Gate
-simulation by sign-off on that netlist was started to tell a netlist fault
-from an artifact of the zero-delay four-state run; the result is in the
-next record.
+The routed slice with the new chain-end gates passed the scan-shift check,
+but its four-state reset run lost its control outputs to X after the first
+fill request, which neither the RTL nor the synthesized slice did. Sign-off's
+gate simulation of that netlist failed too; *Slice: an SRAM clock behind a
+clock gate* has the cause and the fix.

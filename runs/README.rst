@@ -116,3 +116,4 @@ Records
 - *Top: first routed layout* (runs 6 and 7)
 - *Slice: straps over the tag SRAMs* (run 8)
 - *Own checks on the routed layouts*
+- *Slice: an SRAM clock behind a clock gate* (run 9)

@@ -105,6 +105,17 @@ SRAMs add 5,793.5 um2.
      - 0
      - 5,362
 
+   * - 9
+     - 58f8ef5
+     - slice
+     - routed, SRAM clocks on free leaves
+     - +40.4
+     - 0
+     - +20.2
+     - 0
+     - 0
+     - not read
+
 Records
 -------
 

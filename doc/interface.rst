@@ -438,9 +438,11 @@ Resets
 Each reset clears only its own domain, and each is synchronised inside the
 engine, so it can be asserted and released at any time. A transfer counts
 only at a clock edge at which the reset of its domain is high. At the first
-edge after the reset is asserted, an output valid or ready of the engine can
-still be high; the transfer at that edge is void on both sides, and the
-DRAM controller's queue clear on ``rst_n`` must include it.
+two edges after ``rst_n`` is asserted, an output valid or ready of the engine
+can still be high; transfers at those edges are void on both sides, and the
+DRAM controller's queue clear on ``rst_n`` must include them. At the first
+edge after ``apb_rst_n`` is asserted, ``apb_pready`` can still be high, and
+the same holds for that edge.
 
 ``rst_n`` alone:
 

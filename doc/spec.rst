@@ -505,10 +505,15 @@ Clocks, resets and modes
 ``rst_n`` and ``apb_rst_n`` are each synchronised in their own domain by a
 ``reset_sync`` (asynchronous assertion, two-flop release), which ``scan_mode``
 bypasses. Every other flop has a synchronous reset, because ASAP7's scan flop
-has none. The top's own logic takes the synchroniser's output directly, so
-its north-edge valids and readies fall at the first edge of the reset. Each
-slice gets a registered copy and registers it again, so the slices enter and
-leave reset two cycles after the top.
+has none. Both synchronisers sit in the south strip beside their pins. The
+APB slave, also in the strip, takes its synchroniser's output directly. The
+``clk`` synchroniser's output is registered once in the north band, and the
+top's own logic takes that register, so its north-edge valids and readies
+fall at the first or second edge of the reset. So the synchroniser's
+asynchronous pins sit beside the pin, the long wire to the band carries a
+retimed signal, and the band's reset fan-out has a whole cycle of its own.
+Each slice gets a registered copy of the band's reset and registers
+it again, so the slices enter and leave reset two cycles after the top.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
 enable on ``scan_en``. Every wide register with a common load enable

@@ -32,10 +32,12 @@ module port_checker (
 );
   import counter_model_pkg::*;
 
-  // Outputs come from registers, so at the first edge after a reset falls
-  // they still show the values from before it. The first reset of a run
-  // starts from an unknown state and gets a few edges more.
-  localparam int RESET_GRACE = 1;
+  // The top's logic takes rst_n through its synchroniser and one register,
+  // so at the first two edges after a reset falls the outputs can still show
+  // the values from before it. The first reset of a run starts from an
+  // unknown state and gets a few edges more.
+  localparam int RESET_GRACE = 2;
+  localparam int APB_RESET_GRACE = 1;
   localparam int FIRST_RESET_GRACE = 4;
   localparam int TAG_CLEAR_CYCLES = 64;
 
@@ -187,7 +189,7 @@ module port_checker (
     apb_armed = 1;
 
   always @(negedge apb_clk) begin
-    if (!apb_rst_n && apb_reset_edges >= (apb_armed ? RESET_GRACE : FIRST_RESET_GRACE) && apb_pready !== 1'b0)
+    if (!apb_rst_n && apb_reset_edges >= (apb_armed ? APB_RESET_GRACE : FIRST_RESET_GRACE) && apb_pready !== 1'b0)
       fail("apb_pready high while apb_rst_n is held");
     if (apb_armed && apb_rst_n && $isunknown(apb_pready))
       fail("apb_pready unknown");

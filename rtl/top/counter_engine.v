@@ -57,14 +57,14 @@ module counter_engine (
 );
 
     // Resets
-    wire reset_n;
+    wire synced_reset_n;
     wire apb_reset_n;
 
     reset_sync u_reset_sync (
         .clk           (clk),
         .async_reset_n (rst_n),
         .scan_mode     (scan_mode),
-        .reset_n       (reset_n)
+        .reset_n       (synced_reset_n)
     );
 
     reset_sync u_apb_reset_sync (
@@ -74,8 +74,17 @@ module counter_engine (
         .reset_n       (apb_reset_n)
     );
 
+    // The synchroniser sits by the south pins and the band takes its output
+    // through one register, so that neither the pin nor the synchroniser has
+    // to reach the whole band within one cycle.
+    reg reset_n;
+
+    always @(posedge clk) begin
+        reset_n <= synced_reset_n;
+    end
+
     // The slices take their reset from one register each, placed above the
-    // column, so the synchroniser drives only the top logic and eight loads.
+    // column, so the band register drives only the top logic and eight loads.
     reg [7:0] slice_reset_n;
 
     always @(posedge clk) begin

@@ -141,13 +141,12 @@ if {$mode eq "flow"} {
 
 # Resets. rst_n and apb_rst_n are asynchronous and only reach the flops of
 # their own reset synchroniser, which retimes the release, and in shift mode
-# the bypass behind it. A zero delay from their own clock keeps their hold
-# checks.
+# the bypass behind it. They are timed in their own clock from the mean
+# clock arrival, like the ports' budgets: the release as a recovery check at
+# the synchroniser, within one period, and the zero delay keeps the removal
+# and hold checks.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-
-# The release of each reset must settle within one clk period of the pin.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}] $clk_period
 
 # Crossings between clk and apb_clk. The APB request and acknowledge pass
 # two-flop synchronisers, and the handshake holds address, write data and

@@ -2,4 +2,4 @@
 # hold both ways between clk and apb_clk, so neither tree is made to wait for
 # the other to spare hold cells (-no_tree_balance).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -no_tree_balance
+    -max_sink_slew $clock_max_sink_slew -no_tree_balance

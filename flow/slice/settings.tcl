@@ -72,6 +72,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 
+# Clock slew at the registers is held to 60 ps at TT. A tree built for the
+# library's limit alone left leaves of 48 to 56 sinks at 60.7 ps (run 10 in
+# the runs table), so the tree is built for 65 ps at SS.
+set clock_max_sink_slew 65
+
 # Timing repair (ps). The delay cells are free for hold repair alone.
 set setup_margin 10
 set hold_margin 10

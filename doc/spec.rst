@@ -404,6 +404,31 @@ request behind it.
 Top
 ---
 
+Floorplan
+~~~~~~~~~
+
+The die is 601.83 x 401.22 um, 3:2 with the long side north. The eight
+slices stand in two rows of four, all R0, 11.232 um apart between columns
+and 9.72 um between the rows. The north band, 61.02 um above the near row,
+holds the port registers, steer, the fill and write-back merges and the
+sweep. The south strip, 12.96 um under the far row, holds the APB slave,
+both reset synchronisers and the buffers of the south pins.
+
+No cell can stand over a slice. Wires between the strip and the band, and
+from a far slice's north pins to the band, therefore run 170 to 340 um on
+M7 with nothing on the way, and unrepeated they broke the slew limit at
+379 pins at SS (run 7 in *Runs*). The channel between the two rows holds
+20 rows of cells (5.4 um, 2.16 um clear of each slice) for repeaters alone:
+one BUFx12f on every net that crosses the channel from the far row or the
+strip to the band, or from the band to the strip. A far slice's output then
+drives only the few microns to its repeater, and a net between the strip and
+the band is cut in half. Loads on a far slice's north pins keep their wire,
+since a repeater there would stand at its end. The channels between the
+columns carry wires only. The repeater rows take their supply from M5 and M6
+straps that join the M7 grid; elsewhere M5 and M6 stay out of the channels,
+where the far row's wires drop to its pins. The scripts and their sizes are
+described in *Top-level layout*.
+
 Sample path
 ~~~~~~~~~~~
 

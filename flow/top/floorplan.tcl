@@ -85,12 +85,18 @@ initialize_floorplan -site $site \
     -core_area [list $core_margin $core_margin $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# Rows stay only in the north band and the south strip. The channels and the
-# margins beside the slices carry wires alone.
+# Rows stay in the north band, the south strip and the middle of the channel
+# between the slice rows, which holds repeaters alone. The channels between
+# columns and the margins beside the slices carry wires alone.
 set keep_out_y0 [expr {round(($far_y - $row_gap) * $dbu)}]
 set keep_out_y1 [expr {round(($near_y + $slice_height + $row_gap) * $dbu)}]
+set repeater_y0 [expr {round(($far_y + $slice_height + $row_gap) * $dbu)}]
+set repeater_y1 [expr {round(($near_y - $row_gap) * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
+    if {[$box yMin] >= $repeater_y0 && [$box yMax] <= $repeater_y1} {
+        continue
+    }
     if {[$box yMax] > $keep_out_y0 && [$box yMin] < $keep_out_y1} {
         odb::dbRow_destroy $row
     }
@@ -121,16 +127,38 @@ set strip_region [odb::dbRegion_create $block strip]
 $strip_region setRegionType EXCLUSIVE
 odb::dbBox_create $strip_region [expr {round($core_margin * $dbu)}] [expr {round($core_margin * $dbu)}] \
     [expr {round($core_x1 * $dbu)}] $keep_out_y0
+
+# So do the channel's repeater rows, which take only the repeaters that
+# place.tcl adds.
+set repeater_rows_y0 $keep_out_y1
+set repeater_rows_y1 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $keep_out_y0 && [$box yMax] <= $keep_out_y1} {
+        set repeater_rows_y0 [expr {min($repeater_rows_y0, [$box yMin])}]
+        set repeater_rows_y1 [expr {max($repeater_rows_y1, [$box yMax])}]
+    }
+}
+if {$repeater_rows_y1 <= $repeater_rows_y0} {
+    error "the channel between the slice rows has no row for repeaters"
+}
+set repeater_region [odb::dbRegion_create $block channel]
+$repeater_region setRegionType EXCLUSIVE
+odb::dbBox_create $repeater_region [expr {round($core_margin * $dbu)}] $repeater_rows_y0 \
+    [expr {round($core_x1 * $dbu)}] $repeater_rows_y1
 fill_strip $block $strip_region $strip_seeds
 
-# Area of the band and the strip
+# Area of the band, the strip and the channel's repeater rows
 set band_rows 0.0
 set strip_rows 0.0
+set repeater_rows 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set area [expr {[$box getDX] * [$box getDY] / double($dbu * $dbu)}]
     if {[$box yMin] >= $keep_out_y1} {
         set band_rows [expr {$band_rows + $area}]
+    } elseif {[$box yMin] >= $keep_out_y0} {
+        set repeater_rows [expr {$repeater_rows + $area}]
     } else {
         set strip_rows [expr {$strip_rows + $area}]
     }
@@ -142,8 +170,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
-puts [format "Rows: band %.0f um2, strip %.0f um2; cells and taps %.0f um2, %.1f%% of the rows" \
-    $band_rows $strip_rows $cell_area [expr {100 * $cell_area / ($band_rows + $strip_rows)}]]
+puts [format "Rows: band %.0f um2, strip %.0f um2, channel %.0f um2; cells and taps %.0f um2, %.1f%% of the band and strip" \
+    $band_rows $strip_rows $repeater_rows $cell_area [expr {100 * $cell_area / ($band_rows + $strip_rows)}]]
 
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/floorplan_checks.tcl]} {
     source $::env(FLOW_HOOKS)/floorplan_checks.tcl

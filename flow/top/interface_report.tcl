@@ -69,19 +69,26 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     }
 }
 
-# Use of the band and the strip by cells, taps included. The band's rows are
-# those above the near row of slices.
+# Use of the band, the channel's repeater rows and the strip by cells, taps
+# included. The band's rows are those above the near row of slices.
 set near_top 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set near_top [expr {max($near_top, [[$inst getBBox] yMax])}]
     }
 }
-set row_area {band 0.0 strip 0.0}
-set cell_area {band 0.0 strip 0.0}
+set channel_bottom [[lindex [[$block findRegion channel] getBoundaries] 0] yMin]
+proc row_part {y near_top channel_bottom} {
+    if {$y >= $near_top} {
+        return band
+    }
+    expr {$y >= $channel_bottom ? "channel" : "strip"}
+}
+set row_area {band 0.0 channel 0.0 strip 0.0}
+set cell_area {band 0.0 channel 0.0 strip 0.0}
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set part [expr {[$box yMin] >= $near_top ? "band" : "strip"}]
+    set part [row_part [$box yMin] $near_top $channel_bottom]
     dict set row_area $part [expr {[dict get $row_area $part] + [$box getDX] * double([$box getDY])}]
 }
 foreach inst [$block getInsts] {
@@ -90,14 +97,14 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set part [expr {[$box yMin] >= $near_top ? "band" : "strip"}]
+    set part [row_part [$box yMin] $near_top $channel_bottom]
     dict set cell_area $part [expr {[dict get $cell_area $part] + [$box getDX] * double([$box getDY])}]
 }
 puts $channel "\nUtilization of the rows by cells and taps"
-foreach part {band strip} {
+foreach part {band channel strip} {
     set used [dict get $cell_area $part]
     set available [dict get $row_area $part]
-    puts $channel [format "  %-6s %8.0f um2 of %8.0f um2, %5.1f%%" $part \
+    puts $channel [format "  %-8s %8.0f um2 of %8.0f um2, %5.1f%%" $part \
         [expr {$used / $dbu / $dbu}] [expr {$available / $dbu / $dbu}] [expr {100 * $used / $available}]]
 }
 

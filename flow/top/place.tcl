@@ -41,8 +41,19 @@ fill_strip $block $strip_region $strip_seeds
 # legal, because cells moved between band and strip leave long wires behind.
 estimate_parasitics -placement
 buffer_ports
+foreach tie_port $tie_ports {
+    repair_tie_fanout -separation $tie_separation $tie_port
+}
 fill_strip $block $strip_region $strip_seeds
 drive_crossings $block $strip_region $crossing_buffer
+drive_channel $block $channel_buffer
+fill_strip $block $strip_region $strip_seeds
+
+# The placement's wire estimate is the kit's average, about two and a half
+# times the resistance of M7, on which the nets over the slices run. Repair
+# would buffer them at the foot of the band for nothing, so the nets of the
+# crossing buffers and repeaters wait for the global route.
+hold_crossing_nets $block 1
 repair_design
 fill_strip $block $strip_region $strip_seeds
 detailed_placement

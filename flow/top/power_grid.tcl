@@ -60,16 +60,19 @@ set slice_pin_layer [lindex $slice_pin_layers 0]
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE
 add_pdn_connect -grid slices -layers [list $slice_pin_layer M7] -cut_pitch 0.08
 
-# M5 and M6 straps stay in the band and the strip. Obstructions that last
-# only while the grid is built keep them out of the channels, whose tracks
-# the far row's wires need. They end half a row gap short of the rows, so
-# that the straps still reach the outermost rails.
+# M5 and M6 straps stay in the band, the strip and the channel's repeater
+# rows. Obstructions that last only while the grid is built keep them out of
+# the other channels, whose tracks the far row's wires need. They end half a
+# row gap short of the rows, so that the straps still reach the outermost
+# rails.
 set margin [expr {round($row_gap / 2 * $dbu)}]
 set keep_out {}
 foreach layer {M5 M6} {
-    lappend keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [expr {round($core_margin * $dbu)}] [expr {$keep_out_y0 + $margin}] \
-        [expr {round($core_x1 * $dbu)}] [expr {$keep_out_y1 - $margin}]]
+    foreach {y0 y1} [list $keep_out_y0 $repeater_y0 $repeater_y1 $keep_out_y1] {
+        lappend keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {round($core_margin * $dbu)}] [expr {$y0 + $margin}] \
+            [expr {round($core_x1 * $dbu)}] [expr {$y1 - $margin}]]
+    }
 }
 pdngen
 foreach obstruction $keep_out {

@@ -25,7 +25,9 @@ set strip_region [$block findRegion strip]
 global_route -verbose -congestion_report_file $out/route_congestion.rpt
 estimate_parasitics -global_routing
 
-# Repair on the global routes
+# Repair on the global routes, which now price the nets over the slices by
+# their layers
+hold_crossing_nets $block 0
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

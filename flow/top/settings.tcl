@@ -58,13 +58,17 @@ set bump_pitch 50.0
 set bump_size 16.0
 set supply_layer M9
 
-# Placement. The south strip takes the APB slave, its reset synchroniser and
-# what feeds only them; everything else is placed in the north band. The clk
-# reset synchroniser stays in the band, next to the logic that it resets in
-# one cycle.
+# Placement. The south strip takes the APB slave, both reset synchronisers
+# and what feeds only them; everything else is placed in the north band,
+# apart from one repeater on each net across the channel between the slice
+# rows. Synthesis gives one tie cell of each kind, and the placement gives
+# each constant pin its own beside it.
 set place_density 0.55
-set strip_seeds {u_apb_slave.* u_apb_reset_sync.*}
+set strip_seeds {u_apb_slave.* u_apb_reset_sync.* u_reset_sync.*}
 set crossing_buffer BUFx16f_ASAP7_75t_R
+set channel_buffer BUFx12f_ASAP7_75t_R
+set tie_ports {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set tie_separation 0.5
 
 # Scan: chains of each clock, by index of scan_in and scan_out. Chains 0 to
 # 31 run inside the slices.
@@ -83,6 +87,10 @@ set clock_routing_layers M4-M7
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 30
+
+# Clock slew at the registers is held to 60 ps at TT, and the tree is built
+# at SS, so it is given 65 ps there.
+set clock_max_sink_slew 65
 
 # Timing repair (ps). The delay cells are free for hold repair alone.
 set setup_margin 10

@@ -110,16 +110,19 @@ proc strip_members {block seeds} {
 
 # Puts the members, with the strip's buffers of drive_crossings below, into
 # the region and moves cells that are on the wrong side onto the nearest row
-# of their own part, for the legaliser to finish.
+# of their own part, for the legaliser to finish. The channel's repeaters
+# keep to the channel's rows, and every other cell to the band.
 proc fill_strip {block region seeds} {
     set members [strip_members $block [concat $seeds {strip_drive_*}]]
     set box [lindex [$region getBoundaries] 0]
     set strip_top [$box yMax]
+    set channel [$block findRegion channel]
+    set channel_box [lindex [$channel getBoundaries] 0]
     set band_bottom [$block getDieArea]
     set band_bottom [$band_bottom yMax]
     foreach row [$block getRows] {
         set row_box [$row getBBox]
-        if {[$row_box yMin] > $strip_top} {
+        if {[$row_box yMin] >= [$channel_box yMax]} {
             set band_bottom [expr {min($band_bottom, [$row_box yMin])}]
         }
     }
@@ -133,6 +136,7 @@ proc fill_strip {block region seeds} {
             continue
         }
         set member [dict exists $members [$inst getName]]
+        set repeater [string match channel_drive_* [$inst getName]]
         if {$member} {
             $region addInst $inst
         }
@@ -140,7 +144,13 @@ proc fill_strip {block region seeds} {
             continue
         }
         lassign [$inst getLocation] x y
-        if {$member && $y + [$master getHeight] > $strip_top} {
+        if {$repeater} {
+            set inside [expr {min(max($y, [$channel_box yMin]), [$channel_box yMax] - [$master getHeight])}]
+            if {$inside != $y} {
+                $inst setLocation $x $inside
+                incr moved
+            }
+        } elseif {$member && $y + [$master getHeight] > $strip_top} {
             $inst setLocation $x [expr {$strip_top - [$master getHeight]}]
             incr moved
         } elseif {!$member && $y < $band_bottom} {
@@ -202,4 +212,88 @@ proc drive_crossings {block region master_name} {
     }
     global_connect
     puts "Strip: $count nets between strip and band driven by $master_name"
+}
+
+# The channel between the slice rows holds one repeater on each net that
+# crosses it: from the far row's north pins or the strip to the band, and
+# from the band to the strip. A far slice's output then drives only the few
+# microns to its repeater, and a net between strip and band is cut in half.
+# Loads that are slice pins facing the channel keep their wire, since a
+# repeater there would stand at the end of it.
+proc drive_channel {block master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set channel [$block findRegion channel]
+    set box [lindex [$channel getBoundaries] 0]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set reach [expr {4 * [$master getHeight] + ($y1 - $y0)}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set output [$net getFirstOutput]
+        if {$output eq "NULL" || ![[$output getInst] isPlaced]} {
+            continue
+        }
+        set driver [$output getInst]
+        if {[string match channel_drive_* [$driver getName]] || [[$driver getMaster] getType] ne "CORE"
+            && ![[$driver getMaster] isBlock]} {
+            continue
+        }
+        set driver_box [$output getBBox]
+        set driver_x [$driver_box xCenter]
+        set below [expr {[$driver_box yCenter] < $y0}]
+        set far {}
+        foreach load [$net getITerms] {
+            set load_inst [$load getInst]
+            if {![$load isInputSignal] || ![$load_inst isPlaced]} {
+                continue
+            }
+            set load_y [[$load getBBox] yCenter]
+            if {[[$load_inst getMaster] isBlock] && $load_y > $y0 - $reach && $load_y < $y1 + $reach} {
+                continue
+            }
+            if {($load_y < $y0) != $below && ($load_y < $y0 || $load_y > $y1)} {
+                lappend far $load
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set name "channel_drive_$count"
+        set buffer [odb::dbInst_create $block $master $name]
+        set driven [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $driven
+        foreach load $far {
+            $load disconnect
+            $load connect $driven
+        }
+        set y [expr {$below ? $y0 : $y1 - [$master getHeight]}]
+        $buffer setLocation [expr {$driver_x - [$master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+        $channel addInst $buffer
+        set_dont_touch [get_cells $name]
+        incr count
+    }
+    global_connect
+    puts "Channel: $count nets across the channel driven by $master_name"
+}
+
+# Holds or frees the nets that the strip's crossing buffers and the channel's
+# repeaters drive, against repair on estimated wires
+proc hold_crossing_nets {block hold} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(strip|band|channel)_drive_[0-9]+$} [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL"} {
+            $net setDoNotTouch $hold
+            incr count
+        }
+    }
+    puts "Crossing nets [expr {$hold ? "held" : "freed"}]: $count"
 }

@@ -312,7 +312,7 @@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.stamp
 $(TOP_DIR)/final.stamp: FORCE $(TOP_DIR)/route.odb
 	$(call stamp,$(TOP_DIR)/route.odb $(TOP_SDC) flow/top/final.tcl $(TOP_BACK_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(FLOW_HOOKS)/top_reports.tcl),$(PNR_VERSION))
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: $(TOP_DIR)/final.stamp
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/$(TOP).sdc &: $(TOP_DIR)/final.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/final.tcl,$(TOP_DIR)/final.log,$(TOP_BACK_END_ALLOW))
 	grep -A4 '^Slack by corner' $(TOP_DIR)/final_timing.rpt
 
@@ -327,6 +327,30 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 	  --blocks $(SLICE_DIR)/final.gds $(SLICE_GDS_OPTIONS) \
 	  --out $@ > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	tail -3 $(TOP_DIR)/gds.log
+
+# Hand-off views of the top: abstract, a timing view for each corner (one
+# corner a session, from the constraints without the driving cell, and the
+# slices' view of that corner), netlist, parasitics and constraints
+.PHONY: top-views views
+
+SLICE_LIB_TT := $(SLICE_DIR)/$(SLICE)_TT.lib
+top-views: $(TOP_DIR)/$(TOP).lef $(foreach corner,SS TT FF,$(TOP_DIR)/$(TOP)_$(corner).lib) \
+  $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/$(TOP).sdc
+views: slice-views gds-slice top-views gds-top
+
+$(TOP_DIR)/abstract.stamp: FORCE $(TOP_DIR)/final.odb
+	$(call stamp,$(TOP_DIR)/final.odb flow/top/abstract.tcl,$(PNR_VERSION))
+
+$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/abstract.stamp
+	$(TOP_LAYOUT_ENV) $(call layout_script,flow/top/abstract.tcl,$(TOP_DIR)/abstract.log)
+
+$(TOP_DIR)/views.stamp: FORCE $(TOP_DIR)/final.odb $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF)
+	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) flow/top/views.tcl $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) $(MACRO_LIBS) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF),$(PNR_VERSION))
+
+$(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/views.stamp
+	sed '/^[[:space:]]*set_driving_cell/d' $(TOP_SDC) > $(TOP_DIR)/views_$*.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(TOP_DIR)/views_$*.sdc SLICE_LIB_TT=$(SLICE_LIB_TT) $(TOP_LAYOUT_ENV) \
+	  $(call layout_script,flow/top/views.tcl,$(TOP_DIR)/views_$*.log)
 
 # Supply bumps as the sign-off's source points, remade with each floorplan.
 # The sign-off configuration includes the file, so it is kept with the sources.
@@ -348,3 +372,18 @@ picture-readme: $(TOP_DIR)/final.def $(SLICE_LEF)
 	  openroad -no_splash -threads $(THREADS) -exit flow/common/picture.tcl > $(TOP_DIR)/picture_readme.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture_readme.log; exit 1; }
 	test -s doc/images/counter_engine.png
+
+# Sign-off of the whole design from the sources: every level to GDS and its
+# views, the sign-off command on the slice and then on the top, which reads
+# the slice's report, and the project's own checks. Each part runs whatever
+# the one before gave, and the target fails if any of them failed.
+SIGNOFF_THREADS := 6
+.PHONY: signoff
+
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory views bumps-top || failed=1; \
+	$(SIGNOFF) run signoff/counter_slice.toml -j $(SIGNOFF_THREADS) || failed=1; \
+	$(SIGNOFF) run signoff/counter_engine.toml -j $(SIGNOFF_THREADS) || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	[ $$failed -eq 0 ]

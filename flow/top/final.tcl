@@ -41,6 +41,9 @@ source flow/common/timing_report.tcl
 source flow/common/stage_report.tcl
 source flow/top/interface_report.tcl
 
+# Constraints as timed here, with the port budgets counted from the tree
+write_sdc $out/counter_engine.sdc
+
 set stage final
 if {[file exists $::env(FLOW_HOOKS)/top_reports.tcl]} {
     source $::env(FLOW_HOOKS)/top_reports.tcl

@@ -60,7 +60,7 @@ proc ungated_clock {net} {
 # the registers on the free-running clock. A register behind a clock gate
 # would stop the SRAM's clock with its enable, and the tag clear after reset
 # would then miss its writes.
-proc nearest_register_clock {block x y} {
+proc nearest_register_clock {block x y taken} {
     set best ""
     set best_distance inf
     foreach inst [$block getInsts] {
@@ -73,7 +73,8 @@ proc nearest_register_clock {block x y} {
                 continue
             }
             set net [$pin getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated_clock $net]} {
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [dict exists $taken [$net getName]]
+                || ![ungated_clock $net]} {
                 continue
             }
             lassign [$pin getAvgXY] found px py
@@ -86,14 +87,26 @@ proc nearest_register_clock {block x y} {
     }
     return $best
 }
+set taken {}
 foreach pin $sram_clocks {
     lassign [$pin getAvgXY] found x y
-    set net [nearest_register_clock $block $x $y]
+    set net [nearest_register_clock $block $x $y $taken]
     if {$net eq ""} {
         error "no register on the free-running clock for [[$pin getInst] getName]"
     }
+    dict set taken [$net getName] 1
     $pin connect $net
     puts [format "%s/%s on %s" [[$pin getInst] getName] $sram_clock_pin [$net getName]]
+
+    # An SRAM's clock pin loads its leaf about as much as the leaf's
+    # registers together (25 fF), so each leaf takes one SRAM at most and its
+    # driver is swapped for the strongest clock buffer.
+    set driver [[$net getFirstOutput] getInst]
+    set strongest [[ord::get_db] findMaster $sram_leaf_buffer]
+    if {[$driver getMaster] ne $strongest} {
+        puts [format "%s: %s for %s" [$driver getName] [[$driver getMaster] getName] $sram_leaf_buffer]
+        $driver swapMaster $strongest
+    }
 }
 
 # Port budgets follow the tree from here on.

@@ -68,13 +68,14 @@ set clock_routing_layers M4-M6
 # Clock tree. The SRAM clock pins are taken off the clock while the tree is
 # built and hung on the register tree after it.
 set sram_clock_pin clk
+set sram_leaf_buffer BUFx24_ASAP7_75t_L
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 
-# Clock slew at the registers is held to 60 ps at TT. A tree built for the
-# library's limit alone left leaves of 48 to 56 sinks at 60.7 ps (run 10 in
-# the runs table), so the tree is built for 65 ps at SS.
+# Clock slew at the registers is held to 60 ps at TT, so the tree is built
+# for 65 ps at SS. The leaves that take an SRAM's clock pin get the strongest
+# buffer (sram_leaf_buffer above), since that pin doubles their load.
 set clock_max_sink_slew 65
 
 # Timing repair (ps). The delay cells are free for hold repair alone.

@@ -108,6 +108,22 @@ foreach part {band channel strip} {
         [expr {$used / $dbu / $dbu}] [expr {$available / $dbu / $dbu}] [expr {100 * $used / $available}]]
 }
 
+# Repeaters of the channel, and any that stand outside its rows
+set channel_box [lindex [[$block findRegion channel] getBoundaries] 0]
+set repeaters 0
+set strays 0
+foreach inst [$block getInsts] {
+    if {![string match channel_drive_* [$inst getName]]} {
+        continue
+    }
+    incr repeaters
+    set box [$inst getBBox]
+    if {[$box yMin] < [$channel_box yMin] || [$box yMax] > [$channel_box yMax]} {
+        incr strays
+    }
+}
+puts $channel [format "\nRepeaters in the channel rows %d, outside them %d" [expr {$repeaters - $strays}] $strays]
+
 # Threshold mix of the cells, taps included
 set vt_count {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {

@@ -46,14 +46,14 @@ foreach tie_port $tie_ports {
 }
 fill_strip $block $strip_region $strip_seeds
 drive_crossings $block $strip_region $crossing_buffer
-drive_channel $block $channel_buffer
+drive_channel $block $channel_buffer $channel_max_loads
 fill_strip $block $strip_region $strip_seeds
 
 # The placement's wire estimate is the kit's average, about two and a half
 # times the resistance of M7, on which the nets over the slices run. Repair
 # would buffer them at the foot of the band for nothing, so the nets of the
 # crossing buffers and repeaters wait for the global route.
-hold_crossing_nets $block 1
+hold_crossing_nets $block 1 $channel_max_loads
 repair_design
 fill_strip $block $strip_region $strip_seeds
 detailed_placement

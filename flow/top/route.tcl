@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 
 # Repair on the global routes, which now price the nets over the slices by
 # their layers
-hold_crossing_nets $block 0
+hold_crossing_nets $block 0 $channel_max_loads
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

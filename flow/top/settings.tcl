@@ -67,6 +67,7 @@ set place_density 0.55
 set strip_seeds {u_apb_slave.* u_apb_reset_sync.* u_reset_sync.*}
 set crossing_buffer BUFx16f_ASAP7_75t_R
 set channel_buffer BUFx12f_ASAP7_75t_R
+set channel_max_loads 8
 set tie_ports {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set tie_separation 0.5
 

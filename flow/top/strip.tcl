@@ -53,7 +53,7 @@ proc strip_members {block seeds} {
     set queue {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE" || [string match band_drive_* [$inst getName]]} {
+        if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(band|channel)_drive_} [$inst getName]]} {
             continue
         }
         set join 0
@@ -95,7 +95,7 @@ proc strip_members {block seeds} {
             set candidate [$driver getInst]
             set master [$candidate getMaster]
             if {[dict exists $members [$candidate getName]] || [$master isBlock] || [$master getType] ne "CORE"
-                || [$master isSequential] || [string match band_drive_* [$candidate getName]]} {
+                || [$master isSequential] || [regexp {^(band|channel)_drive_} [$candidate getName]]} {
                 continue
             }
             set inside [loads_south $candidate $members $south_nets]
@@ -139,6 +139,8 @@ proc fill_strip {block region seeds} {
         set repeater [string match channel_drive_* [$inst getName]]
         if {$member} {
             $region addInst $inst
+        } elseif {$repeater && [$inst getRegion] eq "NULL"} {
+            $channel addInst $inst
         }
         if {![$inst isPlaced]} {
             continue
@@ -219,8 +221,10 @@ proc drive_crossings {block region master_name} {
 # from the band to the strip. A far slice's output then drives only the few
 # microns to its repeater, and a net between strip and band is cut in half.
 # Loads that are slice pins facing the channel keep their wire, since a
-# repeater there would stand at the end of it.
-proc drive_channel {block master_name} {
+# repeater there would stand at the end of it. Nets with more loads across
+# the channel than max_loads, such as scan_en, are left to the repair's
+# buffer trees.
+proc drive_channel {block master_name max_loads} {
     set master [[ord::get_db] findMaster $master_name]
     set channel [$block findRegion channel]
     set box [lindex [$channel getBoundaries] 0]
@@ -258,7 +262,7 @@ proc drive_channel {block master_name} {
                 lappend far $load
             }
         }
-        if {![llength $far]} {
+        if {![llength $far] || [llength $far] > $max_loads} {
             continue
         }
         set name "channel_drive_$count"
@@ -282,15 +286,16 @@ proc drive_channel {block master_name} {
 }
 
 # Holds or frees the nets that the strip's crossing buffers and the channel's
-# repeaters drive, against repair on estimated wires
-proc hold_crossing_nets {block hold} {
+# repeaters drive, against repair on estimated wires. Nets with more than
+# max_loads loads get their buffer trees from the repair all the same.
+proc hold_crossing_nets {block hold max_loads} {
     set count 0
     foreach inst [$block getInsts] {
         if {![regexp {^(strip|band|channel)_drive_[0-9]+$} [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm Y] getNet]
-        if {$net ne "NULL"} {
+        if {$net ne "NULL" && ($hold == 0 || [$net getITermCount] <= $max_loads + 1)} {
             $net setDoNotTouch $hold
             incr count
         }

@@ -294,3 +294,78 @@ were shown by cases worked through it, two of them with a small cycle model.
      - The specification gives about 0.1 s for 2M lines; only an entry
        never issued takes a tail merge.
      - the sweep time is derived, not measured
+
+Review of the repeater rows and the reset register
+--------------------------------------------------
+
+Two changes came out of the first routed top: repeater rows in the channel
+between the slice rows, and the ``clk`` reset synchroniser moved to the
+strip with one register in the band. Both were given, with the
+requirements, the original plan and the current specification, to a
+reviewer who had no part in them. The reviewer read and computed and ran
+no tool. Row R32 was checked against the floorplan database and is not a
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R32
+     - With M6 straps every 10.8 um and VDD and VSS taken half a pitch
+       apart, only a VDD strap would fall in the repeater rows, and their
+       VSS would float.
+     - none
+     - None needed: the floorplan has a VDD strap at 175.09 to 175.37 um
+       and a VSS strap at 176.45 to 176.74 um in the channel.
+     - the floorplan stage's supply check, which stops on an open supply
+   * - R33
+     - A repeater on a net from the band to the strip drives only strip
+       cells, so the strip's membership took it in, and each legalization
+       had to move it about 165 um out of the channel (about 54 nets: APB
+       read data, scan outputs).
+     - moderate
+     - Repeaters never join the strip, and one that has lost its region is
+       put back into the channel's.
+     - run 13 (placement report: 2,350 repeaters in the rows, none outside)
+   * - R34
+     - ``scan_en`` has about 16,600 loads in the band. All of them went
+       behind one repeater whose net was held from repair until the global
+       route, far over the buffer's load limit.
+     - moderate
+     - Nets with more than eight loads across the channel get no repeater
+       and are not held, so the repair builds their trees as before.
+     - run 13
+   * - R35
+     - A ``rst_n`` pulse of one cycle resets the top at two edges and the
+       slices at two later ones, so the top can run again and take a
+       credit or fill request from a slice that has not been reset yet.
+     - moderate
+     - The interface requires ``rst_n`` low for at least four ``clk``
+       cycles.
+     - not tested: every bench reset lasts 150 cycles or more
+   * - R36
+     - The band register samples the synchroniser's asynchronous
+       assertion. Falling less than about 280 ps before an edge, the reset
+       reaches it one edge later, so the north edge can stay busy for three
+       edges, not two.
+     - minor
+     - The interface gives three edges, two when ``rst_n`` falls at least
+       300 ps before an edge.
+     - port checker in every run, at two edges (a simulation without
+       delays); the late case is not simulated
+   * - R37
+     - The requirements ask for plain channels, and the plan had said that
+       the channels carry wires only. By hand, a far slice's BUFx3 output
+       over 170 um of M7 reaches about 150 ps of slew, so most repeaters
+       would fix nothing.
+     - minor
+     - Kept, and listed in the README as a departure from the plan. Sign-off
+       measured 0.39 to 0.48 ns of slew on 204 far-slice output nets of the
+       unrepeated top (run 7), against a limit of 0.32 ns, so the hand
+       estimate does not hold for the extracted wires.
+     - run 7 (before) and the sign-off electrical group on the rebuilt top

@@ -233,8 +233,9 @@ a stream of accesses to one cached page is counted at up to four per cycle.
 While a page's line is being fetched, about 210 samples of one counter are
 held for it; further samples of that counter wait for the fill.
 
-``sample<n>_ready`` is low while ``rst_n`` is asserted, and for about 80
-cycles after it is released, while every slice clears its tags.
+``sample<n>_ready`` is low while ``rst_n`` is asserted (from the edges that
+*Resets* gives), and for about 80 cycles after it is released, while every
+slice clears its tags.
 
 The engine keeps up with three samples per cycle on average at a 10% miss
 rate, and four per cycle while every sample hits in the cache and spreads over
@@ -251,7 +252,7 @@ them in request order, exactly one response for each request.
 
 ``fill_resp_ready`` is high only while at least one accepted request has no
 response yet and the engine has room for the response. It is low while
-``rst_n`` is asserted.
+``rst_n`` is asserted, from the edges that *Resets* gives.
 
 Write-backs
 -----------
@@ -438,11 +439,18 @@ Resets
 Each reset clears only its own domain, and each is synchronised inside the
 engine, so it can be asserted and released at any time. A transfer counts
 only at a clock edge at which the reset of its domain is high. At the first
-two edges after ``rst_n`` is asserted, an output valid or ready of the engine
-can still be high; transfers at those edges are void on both sides, and the
-DRAM controller's queue clear on ``rst_n`` must include them. At the first
-edge after ``apb_rst_n`` is asserted, ``apb_pready`` can still be high, and
-the same holds for that edge.
+three edges after ``rst_n`` is asserted, an output valid or ready of the
+engine can still be high (at the first two when ``rst_n`` falls at least
+300 ps before an edge, as in a simulation without delays); transfers at
+those edges are void on both sides, and the DRAM controller's queue clear on
+``rst_n`` must include them. At the first edge after ``apb_rst_n`` is
+asserted, ``apb_pready`` can still be high, and the same holds for that
+edge.
+
+``rst_n`` must stay low for at least four ``clk`` cycles. The top's logic
+and the slices take the reset at different edges (the slices two later), and
+a shorter pulse can let the top run again while a slice is still running
+from before the reset.
 
 ``rst_n`` alone:
 

@@ -534,9 +534,12 @@ has none. Both synchronisers sit in the south strip beside their pins. The
 APB slave, also in the strip, takes its synchroniser's output directly. The
 ``clk`` synchroniser's output is registered once in the north band, and the
 top's own logic takes that register, so its north-edge valids and readies
-fall at the first or second edge of the reset. So the synchroniser's
-asynchronous pins sit beside the pin, the long wire to the band carries a
-retimed signal, and the band's reset fan-out has a whole cycle of its own.
+fall after the second or third edge of the reset. So the synchroniser's
+asynchronous pins sit beside the pin, and the band's reset fan-out has a
+whole cycle of its own. The band register samples the synchroniser's
+asynchronous assertion, which can reach it up to about 300 ps late, so it
+is a second sampling point at assertion: it may take the reset one edge
+later, never sooner, and the interface allows for that edge.
 Each slice gets a registered copy of the band's reset and registers
 it again, so the slices enter and leave reset two cycles after the top.
 

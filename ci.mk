@@ -4,18 +4,18 @@ CI_DIR := $(BUILD)/ci
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF := signoff
 
-# Sign-off groups of the function steps. Coverage joins them at RTL freeze.
-FUNCTION_CHECKS := lock,design,bench,mutants
+# Sign-off groups of the function steps, coverage included since RTL freeze
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 # Steps of `make ci` in two kinds of lane that run side by side: the layout
 # steps one after another, and each function step in a lane of its own. The
 # mutant search waits on proofs that run for about 15 minutes whatever the
-# thread count, so the function steps start at once. The threads add up to 8.
+# thread count, so the function steps start at once. The threads add up to 12.
 CI_LAYOUT_STEPS := ci-flow-slice ci-floorplan-slice equiv-slice ci-early-slice ci-early-top
 CI_FUNCTION_STEPS := ci-function-top ci-function-slice
 CI_STEPS := $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 CI_LAYOUT_THREADS := 4
-CI_FUNCTION_THREADS := 2
+CI_FUNCTION_THREADS := 4
 
 .PHONY: ci ci-flow-slice ci-floorplan-slice ci-early-slice ci-early-top ci-function-top ci-function-slice
 

@@ -80,6 +80,9 @@ set clock_max_sink_slew 65
 
 # Timing repair (ps). The delay cells are free for hold repair alone.
 set setup_margin 10
+
+# Slew margin (percent) of the electrical repair
+set slew_margin 0
 set hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 

@@ -39,7 +39,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair: slew and load, then setup at SS, then hold at SS and FF
-repair_design
+repair_design -slew_margin $slew_margin
 fill_strip $block $strip_region $strip_seeds
 detailed_placement
 estimate_parasitics -placement

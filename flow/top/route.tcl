@@ -29,7 +29,7 @@ estimate_parasitics -global_routing
 # their layers
 hold_crossing_nets $block 0 $channel_max_loads
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -66,7 +66,7 @@ set supply_layer M9
 set place_density 0.55
 set strip_seeds {u_apb_slave.* u_apb_reset_sync.* u_reset_sync.*}
 set crossing_buffer BUFx16f_ASAP7_75t_R
-set channel_buffer BUFx12f_ASAP7_75t_R
+set channel_buffer BUFx16f_ASAP7_75t_R
 set channel_max_loads 8
 set tie_ports {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set tie_separation 0.5
@@ -95,6 +95,12 @@ set clock_max_sink_slew 65
 
 # Timing repair (ps). The delay cells are free for hold repair alone.
 set setup_margin 10
+
+# Slew margin (percent) of the electrical repair. The wires over the slices
+# run 165 to 340 um with no row on the way, and the routed top still had 25
+# pins over the slew limit by the flow's extraction and 166 by sign-off's
+# (run 12), so the repair aims at four fifths of the limit.
+set slew_margin 20
 set hold_margin 10
 set routed_hold_margin 15
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

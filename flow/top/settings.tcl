@@ -94,16 +94,18 @@ set clock_max_skew 30
 set clock_max_sink_slew 65
 
 # Timing repair (ps). The delay cells are free for hold repair alone.
-set setup_margin 10
+# Sign-off read the input ports of run 12 27 ps worse than the flow did (the
+# worst -17.0 ps against +10.4 ps), so setup is repaired with 40 ps in hand.
+set setup_margin 40
+set hold_margin 10
+set routed_hold_margin 15
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Slew margin (percent) of the electrical repair. The wires over the slices
 # run 165 to 340 um with no row on the way, and the routed top still had 25
 # pins over the slew limit by the flow's extraction and 166 by sign-off's
 # (run 12), so the repair aims at four fifths of the limit.
 set slew_margin 20
-set hold_margin 10
-set routed_hold_margin 15
-set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Fill, in each threshold. The half-width filler closes gaps of one site.
 set filler_cells {}

@@ -331,7 +331,7 @@ fault.
      - moderate
      - Repeaters never join the strip, and one that has lost its region is
        put back into the channel's.
-     - run 13 (placement report: 2,350 repeaters in the rows, none outside)
+     - run 14 (placement report of the repeaters in and outside the rows)
    * - R34
      - ``scan_en`` has about 16,600 loads in the band. All of them went
        behind one repeater whose net was held from repair until the global
@@ -339,7 +339,7 @@ fault.
      - moderate
      - Nets with more than eight loads across the channel get no repeater
        and are not held, so the repair builds their trees as before.
-     - run 13
+     - run 14
    * - R35
      - A ``rst_n`` pulse of one cycle resets the top at two edges and the
        slices at two later ones, so the top can run again and take a

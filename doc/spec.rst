@@ -712,3 +712,9 @@ counters, the histogram and the hot reports, written from the interface
 document. Its runs and what each covers are listed in *Testbench of
 counter_engine*. The increment latency, which no port shows, is measured by
 a bench of its own that watches the data SRAMs' write enables.
+
+The RTL is frozen at commit 5f0f484. Later RTL changes need a reason from a
+report, a review or a failing test, and the late change comes as a patch on
+the frozen design (see *Late change*). The die outline that the frozen
+design gives, 601.83 x 401.22 um, is stated in *RTL freeze and the die
+outline* among the run records.

@@ -116,6 +116,47 @@ SRAMs add 5,793.5 um2.
      - 0
      - not read
 
+   * - 10
+     - 58f8ef5
+     - slice
+     - whole sign-off (second)
+     - +45.2
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 5,306
+   * - 11
+     - 5f0f484
+     - top
+     - detailed route, stopped with 3,117 violations
+     - +50.0 (placed)
+     - 0
+     - not timed
+     - 0
+     - 3,117
+     - not read
+   * - 12
+     - 0b763c7
+     - top
+     - routed, filled
+     - +10.4 (sign-off -17.0)
+     - 0 (sign-off -3,158)
+     - +15.1
+     - 0
+     - 0
+     - not read
+   * - 13
+     - a193bc5
+     - slice
+     - whole sign-off (third)
+     - +54.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,339
+
 Records
 -------
 
@@ -128,3 +169,7 @@ Records
 - *Slice: straps over the tag SRAMs* (run 8)
 - *Own checks on the routed layouts*
 - *Slice: an SRAM clock behind a clock gate* (run 9)
+- *Slice: second whole sign-off* (run 10)
+- *Top: repeater rows in the channel* (runs 11 and 12)
+- *Slice: third whole sign-off* (run 13)
+- *RTL freeze and the die outline*

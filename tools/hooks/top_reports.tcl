@@ -28,9 +28,13 @@ if {[llength $untimed]} {
     append timed_text ", first [lrange $untimed 0 4]"
 }
 
+# Setup, hold and limits of the final layout are in final_timing.rpt and are
+# judged by the sign-off. The final stage writes its views whatever they
+# show, so that a layout with misses can still be signed off and its misses
+# listed.
 set stage_checks [dict get {
     cts {placement power_grid clocked}
     route {placement power_grid clocked routed route_violations}
-    final {placement power_grid clocked routed route_violations setup hold limits}
+    final {placement power_grid clocked routed route_violations}
 } $stage]
 check_run -allow STA-1556 -note [list timed $timed_state $timed_text] $stage_checks

@@ -2,6 +2,10 @@
 include = ["signoff/counter_engine.limits.toml", "flow/top/bumps.toml"]
 design = "design.json"
 
+# The top times 90,000 cells and eight slice views in every mode and corner;
+# its constraint audits took over 45 minutes at four cores.
+patience = 4
+
 [files]
 synth = "build/top/synth.v"
 def = "build/top/final.def"

@@ -157,6 +157,17 @@ SRAMs add 5,793.5 um2.
      - 0
      - 5,339
 
+   * - 14
+     - 1040c17
+     - top
+     - routed, filled, GDS
+     - +19.0 (flat -12.7)
+     - 0 (flat -158.5)
+     - +15.1
+     - 0
+     - 0
+     - not read
+
 Records
 -------
 
@@ -172,4 +183,5 @@ Records
 - *Slice: second whole sign-off* (run 10)
 - *Top: repeater rows in the channel* (runs 11 and 12)
 - *Slice: third whole sign-off* (run 13)
+- *Top: routed on the fixed slice* (run 14)
 - *RTL freeze and the die outline*

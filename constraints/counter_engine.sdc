@@ -143,10 +143,12 @@ if {$mode eq "flow"} {
 # their own reset synchroniser, which retimes the release, and in shift mode
 # the bypass behind it. They are timed in their own clock from the mean
 # clock arrival, like the ports' budgets: the release as a recovery check at
-# the synchroniser, within one period, and the zero delay keeps the removal
-# and hold checks.
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+# the synchroniser, within one period of a 100 ps budget outside, and the
+# zero minimum keeps the removal and hold checks.
+set_input_delay {*}$clk_outside -max 100 [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside -max 100 [get_ports apb_rst_n]
+set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
 
 # Crossings between clk and apb_clk. The APB request and acknowledge pass
 # two-flop synchronisers, and the handshake holds address, write data and

@@ -70,6 +70,15 @@ output_ns = [0.0, 0.50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# The resets are timed in their own clock from the mean clock arrival, with
+# 100 ps outside the block: a recovery check at each synchroniser.
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "apb_p*"
 modes = ["shift"]

@@ -168,6 +168,17 @@ SRAMs add 5,793.5 um2.
      - 0
      - not read
 
+   * - 15
+     - 25b467b
+     - slice
+     - whole sign-off (fourth), stopped at the mutants
+     - +45.0
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - not read
+
 Records
 -------
 
@@ -184,4 +195,5 @@ Records
 - *Top: repeater rows in the channel* (runs 11 and 12)
 - *Slice: third whole sign-off* (run 13)
 - *Top: routed on the fixed slice* (run 14)
+- *Slice: fourth whole sign-off, stopped at the mutants* (run 15)
 - *RTL freeze and the die outline*

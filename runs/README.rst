@@ -179,6 +179,11 @@ SRAMs add 5,793.5 um2.
      - 0
      - not read
 
+``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
+sign-off command writes with ``--record`` and compares on later runs. Its
+figures are those of run 13; run 15, which was to write them again, did not
+end.
+
 Records
 -------
 

@@ -419,7 +419,7 @@ from a far slice's north pins to the band, therefore run 170 to 340 um on
 M7 with nothing on the way, and unrepeated they broke the slew limit at
 379 pins at SS (run 7 in *Runs*). The channel between the two rows holds
 20 rows of cells (5.4 um, 2.16 um clear of each slice) for repeaters alone:
-one BUFx12f on every net that crosses the channel from the far row or the
+one BUFx16f on every net that crosses the channel from the far row or the
 strip to the band, or from the band to the strip. A far slice's output then
 drives only the few microns to its repeater, and a net between the strip and
 the band is cut in half. Loads on a far slice's north pins keep their wire,

@@ -179,6 +179,17 @@ SRAMs add 5,793.5 um2.
      - 0
      - not read
 
+   * - 16
+     - 1040c17
+     - top
+     - whole sign-off (first)
+     - +7.8
+     - 0
+     - +13.5
+     - 0
+     - see record
+     - not read
+
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
 figures are those of run 13; run 15, which was to write them again, did not
@@ -201,4 +212,5 @@ Records
 - *Slice: third whole sign-off* (run 13)
 - *Top: routed on the fixed slice* (run 14)
 - *Slice: fourth whole sign-off, stopped at the mutants* (run 15)
+- *Top: first whole sign-off* (run 16)
 - *RTL freeze and the die outline*

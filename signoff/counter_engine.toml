@@ -106,3 +106,29 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# The registers are read and written at word addresses, and no register
+# field is wider than 22 bits.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word addresses, and register fields of at most 22 bits"
+
+# Crossings between apb_clk and clk: the request and the acknowledge through
+# two-flop synchronisers, the rest held while they cross.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_registers.acknowledge"]
+reason = "APB request into clk and its acknowledge back, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_data", "u_apb_slave.request_address", "u_registers.error", "u_registers.read_data"]
+reason = "held from before the request rises until after the acknowledge returns, and taken on the synchronised handshake"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "outside shift mode scan_en holds every scan multiplexer on D and the tester holds scan_in still"

@@ -29,7 +29,13 @@ Timing by the slices' views meets every mode and corner:
 
 Passed, among others: bench (16 runs), coverage, gate simulation of the
 routed top (24 runs from four starts), equivalence, the RTL check, grid,
-LVS, macros, power, parasitics and corners. What failed or stayed open:
+LVS, macros, power, parasitics, corners, the constraint checks (sdc,
+constrained, exceptions) and the static drop, fed from the bumps' 616 VDD
+and 768 VSS points (worst node 694.95 mV on VDD and 3.14 mV on VSS in its
+voltage files, 0.72% and 0.45% of 0.7 V, against 2%). DRC, routing, the
+level check and the record had not finished after 95 minutes, when this
+record was written and the session ended; they are unchecked. What failed
+or stayed open:
 
 ::
 

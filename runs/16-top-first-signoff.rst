@@ -32,9 +32,11 @@ routed top (24 runs from four starts), equivalence, the RTL check, grid,
 LVS, macros, power, parasitics, corners, the constraint checks (sdc,
 constrained, exceptions) and the static drop, fed from the bumps' 616 VDD
 and 768 VSS points (worst node 694.95 mV on VDD and 3.14 mV on VSS in its
-voltage files, 0.72% and 0.45% of 0.7 V, against 2%). DRC, routing, the
-level check and the record had not finished after 95 minutes, when this
-record was written and the session ended; they are unchecked. What failed
+voltage files, 0.72% and 0.45% of 0.7 V, against 2%). DRC (163 of its
+windows done), routing, the level check and the record had not finished
+after 95 minutes, when the run was stopped to free the machine for a
+rehearsal of the continuous integration before landing; they are
+unchecked. What failed
 or stayed open:
 
 ::

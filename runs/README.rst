@@ -190,10 +190,20 @@ SRAMs add 5,793.5 um2.
      - see record
      - not read
 
+   * - 17
+     - 25b467b
+     - slice
+     - whole sign-off (fifth), SIGNOFF PASS
+     - +45.0
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 5,352
+
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
-figures are those of run 13; run 15, which was to write them again, did not
-end.
+figures are those of run 17.
 
 Records
 -------
@@ -213,4 +223,5 @@ Records
 - *Top: routed on the fixed slice* (run 14)
 - *Slice: fourth whole sign-off, stopped at the mutants* (run 15)
 - *Top: first whole sign-off* (run 16)
+- *Slice: fifth whole sign-off, passed* (run 17)
 - *RTL freeze and the die outline*

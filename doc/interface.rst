@@ -475,6 +475,10 @@ from before the reset.
 
 No port takes a transfer while the logic behind it is in reset.
 
+With ``scan_mode`` high the synchronisers are bypassed, so the release of
+``rst_n`` reaches the engine two ``clk`` edges sooner than in functional use,
+and that of ``apb_rst_n`` two ``apb_clk`` edges sooner.
+
 Test
 ----
 

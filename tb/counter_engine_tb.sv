@@ -23,6 +23,7 @@ module counter_engine_tb;
   logic apb_clk = 0;
   logic rst_n = 0;
   logic apb_rst_n = 0;
+  logic scan_mode = 0;
 
   string test_name = "basic";
   int unsigned seed = 1;
@@ -100,7 +101,7 @@ module counter_engine_tb;
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .scan_en         (1'b0),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_in         (37'd0),
     .scan_out        (scan_out)
   );
@@ -1046,6 +1047,7 @@ module counter_engine_tb;
     int unsigned page = line * 32 + 7;
     bit [511:0] data = random_line(1000, 0);
     longint unsigned mark, count, start;
+    int unsigned other_line;
 
     data[16*7 +: 16] = 55000;
     preload(line, data);
@@ -1087,6 +1089,28 @@ module counter_engine_tb;
       bench_fail($sformatf("R4: a fill response waited %0d cycles while one page ran at full rate", u_dram.response_wait_max));
     if (model.value_of(page) != 65535 || !model.exact(page))
       bench_fail("one_page: the page did not reach saturation; the case was not reached");
+
+    // R10 in every other slice, whose request queue must merge the page's
+    // requests into its tail as well
+    u_samples.lane_enable = 4'b0111;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice == 2)
+        continue;
+      other_line = line_of(slice, 9, 'h033);
+      preload(other_line, random_line(1000, 0));
+      u_samples.one_page = other_line * 32 + 7;
+      u_samples.mode = TRAFFIC_ONE_PAGE;
+      wait_cycles(400);
+      mark = samples_accepted;
+      wait_cycles(600);
+      count = samples_accepted - mark;
+      u_samples.mode = TRAFFIC_OFF;
+      quiesce();
+      $display("R10: one page of slice %0d from three lanes: %0d samples in 600 cycles", slice, count);
+      if (count < 1740)
+        bench_fail($sformatf("R10: one page of slice %0d is counted at %0d per 1000 cycles, not 3000",
+                             slice, count * 10 / 6));
+    end
   endtask
 
   // R14 and R17: finite DRAM queues, write-backs accepted while fill responses wait
@@ -1182,6 +1206,53 @@ module counter_engine_tb;
     join
     reg_expect(SWEEP_BASE, 32'h4321, "R16: a write pending across rst_n acts after it");
     reg_expect(THRESHOLD, 32'hFFFF, "R16: THRESHOLD after the second rst_n");
+    u_samples.mode = TRAFFIC_POOL;
+    wait_cycles(1000);
+  endtask
+
+  // Edges of clk from the release of rst_n to the first edge at which lane 0
+  // is ready
+  task automatic reset_release_edges(output int unsigned edges);
+    fork
+      core_reset_pulse(20);
+      begin
+        while (rst_n)
+          @(posedge clk);
+        while (!rst_n)
+          @(posedge clk);
+        edges = 1;
+        while (!sample_ready[0]) begin
+          @(posedge clk);
+          edges++;
+        end
+      end
+    join
+  endtask
+
+  // scan_mode hands rst_n to the logic without its synchroniser, so a
+  // release reaches the engine two clk edges sooner than in functional use.
+  task automatic test_scan_reset();
+    int unsigned pool_lines[$];
+    int unsigned functional_edges, scan_edges;
+
+    for (int i = 0; i < 256; i++)
+      pool_lines.push_back('h31000 + i);
+    u_samples.pool = pool_lines;
+    u_samples.mode = TRAFFIC_POOL;
+    wait_cycles(500);
+    u_samples.mode = TRAFFIC_OFF;
+    quiesce();
+    reset_release_edges(functional_edges);
+
+    scan_mode = 1;
+    reset_release_edges(scan_edges);
+    wait_cycles(10);
+    scan_mode = 0;
+    $display("scan_reset: lane 0 ready %0d edges after the release of rst_n, %0d with scan_mode high",
+             functional_edges, scan_edges);
+    if (functional_edges != scan_edges + 2)
+      bench_fail($sformatf("scan_mode: the release of rst_n reached lane 0 after %0d edges, not %0d",
+                           scan_edges, functional_edges - 2));
     u_samples.mode = TRAFFIC_POOL;
     wait_cycles(1000);
   endtask
@@ -1688,6 +1759,7 @@ module counter_engine_tb;
       "random": test_random();
       "workload": test_workload();
       "every_way": test_every_way();
+      "scan_reset": test_scan_reset();
       default: bench_fail($sformatf("no test named %s", test_name));
     endcase
     final_check();

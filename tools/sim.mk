@@ -17,6 +17,12 @@ bench_comma := ,
 BENCH_RUNS := test=basic,seed=1 test=tag_word,seed=2 test=sweep,seed=3 test=hot_hold,seed=4 \
   test=one_page,seed=5 test=dram_stall,seed=6 test=reset_core,seed=7 test=reset_apb,seed=8 \
   test=random,seed=9 test=random,seed=10 test=workload,seed=11 test=every_way,seed=12
+
+# Runs for Poppy alone. Verilator lets both flops of reset_sync take their new
+# values on the first edge after the release, so the scan-mode bypass cannot
+# be seen there, and sign-off, which runs Verilator, leaves this run out.
+POPPY_ONLY_RUNS := test=scan_reset,seed=13
+
 bench_plusargs = +$(subst $(bench_comma), +,$(1))
 bench_seed = $(or $(patsubst seed=%,%,$(filter seed=%,$(subst $(bench_comma), ,$(1)))),1)
 
@@ -39,7 +45,7 @@ bench_verdict = ! grep -q '^BENCH FAIL' $(1) && [ "$$(grep -v '^- ' $(1) | tail 
 bench: $(BENCH_SOURCES) $(BENCH_CELLS)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@failed=0; : > $(BENCH_DIR)/poppy/summary.txt; \
-	$(foreach run,$(BENCH_RUNS), \
+	$(foreach run,$(BENCH_RUNS) $(POPPY_ONLY_RUNS), \
 	  log=$(BENCH_DIR)/poppy/$(run).log; \
 	  start=$$(date +%s%N); \
 	  status=0; \

@@ -369,3 +369,71 @@ fault.
        unrepeated top (run 7), against a limit of 0.32 ns, so the hand
        estimate does not hold for the extracted wires.
      - run 7 (before) and the sign-off electrical group on the rebuilt top
+
+Review of the far-row drivers and the reset synchroniser in the band
+--------------------------------------------------------------------
+
+Three changes came out of the top's first whole sign-off (run 16): a
+BUFx16f at the foot of the band for each far-slice input, routing
+obstructions on M2 to M6 over the margins beside the slice rows, and the
+``clk`` reset synchroniser moved from the strip into the band. A reviewer
+with no part in them read the changes with the requirements, the plan and
+the specification, computed from the databases of runs 14 and 18, and ran
+no tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R38
+     - ``rst_n`` now crosses the die before the synchroniser's asynchronous
+       pins. On the routed top of run 19 the release reaches ``SETN`` 406 ps
+       after the pin at SS (a hold buffer and two small repair buffers on
+       the way), and with the set arc (up to about 116 ps), the bypass gate
+       and the band register's setup the assertion needs about 570 ps. A
+       reset falling 350 ps before an edge then misses it, so a valid or
+       ready can be high at three edges where the interface promised two.
+     - moderate
+     - The interface gives two edges only when ``rst_n`` falls at least
+       600 ps before an edge, three otherwise. Timing does not trace the
+       assertion through the set arc, so the figure is worked out by hand
+       from the routed path and the Liberty arcs.
+     - port checker at two edges in every run (a simulation without
+       delays); the late case is not simulated
+   * - R39
+     - The specification said that ``rst_n`` reaches the synchroniser
+       "within its 100 ps budget". The 100 ps are outside the engine; the
+       path inside takes about 400 ps of the cycle.
+     - minor
+     - Restated: the budget outside is 100 ps, and the path inside is timed
+       by the recovery and removal checks (+373.6 ps and +215.0 ps in run
+       19).
+     - sign-off slack, run 19
+   * - R40
+     - The margins are closed, but the channels between the columns are
+       still open to long runs on M3 and M5. In run 14, 64 nets ran 150 um
+       or more there, and one repeater output (147 um of M5) reached
+       0.334 ns against 0.32 ns.
+     - minor
+     - None in the layout: closing the channels too left M7 over the slices
+       short of tracks (run 18). The far-row inputs now start above their
+       pins, which takes most of these nets out of the channels, and the
+       rest are left to sign-off's electrical group.
+     - sign-off electrical group, run 19
+   * - R41
+     - A run was cited that had no record in *Runs*.
+     - minor
+     - Record of run 18 added.
+     - *Runs*
+   * - R42
+     - A comment in the top's RTL still says that the synchroniser sits by
+       the south pins.
+     - minor
+     - Not changed: the RTL is frozen, and a comment is no reason to open
+       it. The specification gives the placement.
+     - none

@@ -441,7 +441,7 @@ engine, so it can be asserted and released at any time. A transfer counts
 only at a clock edge at which the reset of its domain is high. At the first
 three edges after ``rst_n`` is asserted, an output valid or ready of the
 engine can still be high (at the first two when ``rst_n`` falls at least
-300 ps before an edge, as in a simulation without delays); transfers at
+600 ps before an edge, as in a simulation without delays); transfers at
 those edges are void on both sides, and the DRAM controller's queue clear on
 ``rst_n`` must include them. At the first edge after ``apb_rst_n`` is
 asserted, ``apb_pready`` can still be high, and the same holds for that

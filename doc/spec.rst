@@ -411,8 +411,9 @@ The die is 601.83 x 401.22 um, 3:2 with the long side north. The eight
 slices stand in two rows of four, all R0, 11.232 um apart between columns
 and 9.72 um between the rows. The north band, 61.02 um above the near row,
 holds the port registers, steer, the fill and write-back merges and the
-sweep. The south strip, 12.96 um under the far row, holds the APB slave,
-both reset synchronisers and the buffers of the south pins.
+sweep, and the ``clk`` reset synchroniser. The south strip, 12.96 um under
+the far row, holds the APB slave, its reset synchroniser and the buffers of
+the south pins.
 
 No cell can stand over a slice. Wires between the strip and the band, and
 from a far slice's north pins to the band, therefore run 170 to 340 um on
@@ -422,12 +423,17 @@ M7 with nothing on the way, and unrepeated they broke the slew limit at
 one BUFx16f on every net that crosses the channel from the far row or the
 strip to the band, or from the band to the strip. A far slice's output then
 drives only the few microns to its repeater, and a net between the strip and
-the band is cut in half. Loads on a far slice's north pins keep their wire,
-since a repeater there would stand at its end. The channels between the
-columns carry wires only. The repeater rows take their supply from M5 and M6
-straps that join the M7 grid; elsewhere M5 and M6 stay out of the channels,
-where the far row's wires drop to its pins. The scripts and their sizes are
-described in *Top-level layout*.
+the band is cut in half. A repeater on a far slice's north pin would stand
+at the end of its wire, so each of these 2,192 pins gets its own BUFx16f at
+the foot of the band, right above it, and its wire runs straight down over
+the near slice. The channels between the columns carry wires only. Beside
+the slice rows, the west and east margins are closed to M2 to M6, because
+the router otherwise ran far-row nets through the west margin side by side
+on M3 and M5 for 165 um, where they were slow and coupled (run 16 in
+*Runs*). The repeater rows take their
+supply from M5 and M6 straps that join the M7 grid; elsewhere M5 and M6 stay
+out of the channels, where the far row's wires drop to its pins. The scripts
+and their sizes are described in *Top-level layout*.
 
 Sample path
 ~~~~~~~~~~~
@@ -530,16 +536,20 @@ Clocks, resets and modes
 ``rst_n`` and ``apb_rst_n`` are each synchronised in their own domain by a
 ``reset_sync`` (asynchronous assertion, two-flop release), which ``scan_mode``
 bypasses. Every other flop has a synchronous reset, because ASAP7's scan flop
-has none. Both synchronisers sit in the south strip beside their pins. The
-APB slave, also in the strip, takes its synchroniser's output directly. The
-``clk`` synchroniser's output is registered once in the north band, and the
-top's own logic takes that register, so its north-edge valids and readies
-fall after the second or third edge of the reset. So the synchroniser's
-asynchronous pins sit beside the pin, and the band's reset fan-out has a
-whole cycle of its own. The band register samples the synchroniser's
-asynchronous assertion, which can reach it up to about 300 ps late, so it
-is a second sampling point at assertion: it may take the reset one edge
-later, never sooner, and the interface allows for that edge.
+has none. The ``apb_clk`` synchroniser sits in the south strip beside its
+pin, and the APB slave, also in the strip, takes its output directly. The
+``clk`` synchroniser sits in the north band on a leaf of the band's clock
+tree, so it is clocked with the other port registers. ``rst_n`` reaches it
+through the strip's and the channel's repeaters in about 400 ps, which the
+recovery and removal checks time inside the cycle, on top of the 100 ps that
+the interface leaves outside the engine.
+Its output is registered once more in the band, and the top's own logic
+takes that register, so its north-edge valids and readies fall after the
+second or third edge of the reset and the band's reset fan-out has a whole
+cycle of its own. The register samples the synchroniser's asynchronous
+assertion, which can reach it late in a cycle, so it is a second sampling
+point at assertion: it may take the reset one edge later, never sooner, and
+the interface allows for that edge.
 Each slice gets a registered copy of the band's reset and registers
 it again, so the slices enter and leave reset two cycles after the top.
 

@@ -201,6 +201,17 @@ SRAMs add 5,793.5 um2.
      - 0
      - 5,352
 
+   * - 18
+     - c200a00
+     - top
+     - detailed route, stopped (8,602 violations)
+     - +1.6 (tree)
+     - 0
+     - +10.0 (tree)
+     - 25% of the die over
+     - not finished
+     - not read
+
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
 figures are those of run 17.
@@ -224,4 +235,5 @@ Records
 - *Slice: fourth whole sign-off, stopped at the mutants* (run 15)
 - *Top: first whole sign-off* (run 16)
 - *Slice: fifth whole sign-off, passed* (run 17)
+- *Top: far-row buffers, and the gaps beside the slices closed* (run 18)
 - *RTL freeze and the die outline*

@@ -111,6 +111,22 @@ foreach inst $slices index {0 1 2 3 4 5 6 7} {
     $inst setPlacementStatus LOCKED
 }
 
+# Routing obstructions over the west and east margins, for the height of
+# each slice row
+set tech [ord::get_db_tech]
+foreach row_y [list $far_y $near_y] {
+    set y0 [expr {round($row_y * $dbu)}]
+    set y1 [expr {round(($row_y + $slice_height) * $dbu)}]
+    set gaps [list [list 0 $west_x] [list [expr {$west_x + $rows_width}] $die_width]]
+    foreach gap $gaps {
+        lassign $gap x0 x1
+        foreach layer_name $column_closed_layers {
+            odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+                [expr {round($x0 * $dbu)}] $y0 [expr {round($x1 * $dbu)}] $y1
+        }
+    }
+}
+
 # Taps and end caps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance
 

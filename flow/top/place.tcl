@@ -47,6 +47,7 @@ foreach tie_port $tie_ports {
 fill_strip $block $strip_region $strip_seeds
 drive_crossings $block $strip_region $crossing_buffer
 drive_channel $block $channel_buffer $channel_max_loads
+drive_far_row $block $far_row_buffer
 fill_strip $block $strip_region $strip_seeds
 
 # The placement's wire estimate is the kit's average, about two and a half

@@ -58,15 +58,20 @@ set bump_pitch 50.0
 set bump_size 16.0
 set supply_layer M9
 
-# Placement. The south strip takes the APB slave, both reset synchronisers
+# Placement. The south strip takes the APB slave, its reset synchroniser
 # and what feeds only them; everything else is placed in the north band,
 # apart from one repeater on each net across the channel between the slice
 # rows. Synthesis gives one tie cell of each kind, and the placement gives
 # each constant pin its own beside it.
+# The clk reset synchroniser stands in the band, on a leaf of the band's tree.
+# In the strip, near the root, it was clocked 88 ps before the mean of the
+# port registers (run 16), and its leaf hung from the band's tree by a wire
+# back across the die.
 set place_density 0.55
-set strip_seeds {u_apb_slave.* u_apb_reset_sync.* u_reset_sync.*}
+set strip_seeds {u_apb_slave.* u_apb_reset_sync.*}
 set crossing_buffer BUFx16f_ASAP7_75t_R
 set channel_buffer BUFx16f_ASAP7_75t_R
+set far_row_buffer BUFx16f_ASAP7_75t_R
 set channel_max_loads 8
 set tie_ports {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set tie_separation 0.5
@@ -80,6 +85,14 @@ set scan_sync_first {*_sync.first*}
 # Routing. The slices keep to M1 to M6, so the top has M7 to itself over them.
 set min_routing_layer M2
 set max_routing_layer M7
+
+# Beside the slice rows, the west and east margins are closed to M2 to M6.
+# In run 16 the router had put far-row nets into the west margin, 1.7 um
+# wide, on M3 and M5 next to each other for 165 um, and sign-off read slews
+# of up to 461 ps at 22 of their pins. Closing the channels between the
+# columns too left M7 over the slices short of tracks, and detailed routing
+# did not converge (run 18).
+set column_closed_layers {M2 M3 M4 M5 M6}
 set clock_routing_layers M4-M7
 
 # Clock tree. The slices' clock pins stay on the tree. Their views give the

@@ -285,13 +285,69 @@ proc drive_channel {block master_name max_loads} {
     puts "Channel: $count nets across the channel driven by $master_name"
 }
 
-# Holds or frees the nets that the strip's crossing buffers and the channel's
-# repeaters drive, against repair on estimated wires. Nets with more than
-# max_loads loads get their buffer trees from the repair all the same.
+# A far slice's north pin is fed from the band over the near slice, about
+# 165 um of M7 with no row on the way. Whatever the repair put at the head of
+# that wire could stand far to one side of the pin, and then the wire also ran
+# along the band, so each such pin gets its own strong buffer at the foot of
+# the band, right above it, kept from later repair.
+proc drive_far_row {block master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set channel_box [lindex [[$block findRegion channel] getBoundaries] 0]
+    set band_y {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > [$channel_box yMax]} {
+            set top [[$inst getBBox] yMax]
+            if {$band_y eq "" || $top > $band_y} {
+                set band_y $top
+            }
+        }
+    }
+    set foot {}
+    foreach row [$block getRows] {
+        set row_y [[$row getBBox] yMin]
+        if {$row_y >= $band_y && ($foot eq "" || $row_y < $foot)} {
+            set foot $row_y
+        }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getBBox] yMax] > [$channel_box yMin]} {
+            continue
+        }
+        foreach load [$inst getITerms] {
+            set net [$load getNet]
+            if {![$load isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set output [$net getFirstOutput]
+            if {$output eq "NULL" || [[$output getBBox] yCenter] < $band_y} {
+                continue
+            }
+            set name "far_drive_$count"
+            set buffer [odb::dbInst_create $block $master $name]
+            set driven [odb::dbNet_create $block "${name}_net"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $driven
+            $load disconnect
+            $load connect $driven
+            $buffer setLocation [expr {[[$load getBBox] xCenter] - [$master getWidth] / 2}] $foot
+            $buffer setPlacementStatus PLACED
+            set_dont_touch [get_cells $name]
+            incr count
+        }
+    }
+    global_connect
+    puts "Far row: $count slice pins driven by $master_name from the foot of the band"
+}
+
+# Holds or frees the nets that the strip's crossing buffers, the channel's
+# repeaters and the far row's buffers drive, against repair on estimated
+# wires. Nets with more than max_loads loads get their buffer trees from the
+# repair all the same.
 proc hold_crossing_nets {block hold max_loads} {
     set count 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(strip|band|channel)_drive_[0-9]+$} [$inst getName]]} {
+        if {![regexp {^(strip|band|channel|far)_drive_[0-9]+$} [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm Y] getNet]

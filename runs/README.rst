@@ -212,6 +212,17 @@ SRAMs add 5,793.5 um2.
      - not finished
      - not read
 
+   * - 19
+     - 263d802
+     - top
+     - routed, filled, GDS, views
+     - +7.8
+     - 0
+     - +12.8
+     - 8% of the die over, none after detailed routing
+     - 0
+     - 12,466
+
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
 figures are those of run 17.
@@ -236,4 +247,5 @@ Records
 - *Top: first whole sign-off* (run 16)
 - *Slice: fifth whole sign-off, passed* (run 17)
 - *Top: far-row buffers, and the gaps beside the slices closed* (run 18)
+- *Top: far-row buffers and closed margins* (run 19)
 - *RTL freeze and the die outline*

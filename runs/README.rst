@@ -223,9 +223,31 @@ SRAMs add 5,793.5 um2.
      - 0
      - 12,466
 
+   * - 20
+     - 263d802
+     - top
+     - whole sign-off (second), failed on the static drop
+     - +1.6
+     - 0
+     - +12.6
+     - 0
+     - 0 (501 of 2,501 windows)
+     - not read
+
+   * - 21
+     - 94e48d8
+     - top
+     - routed, filled (not signed off)
+     - +24.7
+     - 0
+     - +15.1
+     - 5% of the die over, none after detailed routing
+     - 0
+     - 12,354
+
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
-figures are those of run 17.
+figures are those of run 17 for the slice and run 20 for the top.
 
 Records
 -------
@@ -248,4 +270,6 @@ Records
 - *Slice: fifth whole sign-off, passed* (run 17)
 - *Top: far-row buffers, and the gaps beside the slices closed* (run 18)
 - *Top: far-row buffers and closed margins* (run 19)
+- *Top: second whole sign-off* (run 20)
+- *Top: far-row nets held through the routed repair* (run 21)
 - *RTL freeze and the die outline*

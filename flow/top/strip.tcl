@@ -350,11 +350,6 @@ proc hold_crossing_nets {block hold max_loads} {
         if {![regexp {^(strip|band|channel|far)_drive_[0-9]+$} [$inst getName]]} {
             continue
         }
-        # A far-row buffer's net stays held. Freed, some took repair buffers
-        # as small as BUFx2 at the head of their 165 um wire (run 19).
-        if {!$hold && [string match far_drive_* [$inst getName]]} {
-            continue
-        }
         set net [[$inst findITerm Y] getNet]
         if {$net ne "NULL" && ($hold == 0 || [$net getITermCount] <= $max_loads + 1)} {
             $net setDoNotTouch $hold

@@ -75,7 +75,6 @@ The slew misses are the open group:
          fail slew/func/SS: 80 pins over; worst channel_drive_2331/A 0.4117 ns (at most 0.32),
               u_slice_7/fill_data[310] 0.3966 ns (at most 0.3197)
 
-Their cause is in the record of run 19. Run 21 (commit 94e48d8) keeps the
-far-row buffers' nets from the routed repair and has better flow figures
-(setup +24.7 ps, flat setup +37.6 ps), but it was not signed off: its slew
-under sign-off's extraction is unchecked.
+Their cause is in the record of run 19. Run 21 (commit 94e48d8) kept the
+far-row buffers' nets from the routed repair; it gained setup but had 179
+slew misses, and was reverted.

@@ -43,6 +43,31 @@ end, so the repair works on the paths ahead of the BUFx16f instead.
      - 39.7 ps
      - 39.4 ps
 
-Run 21 was built on four threads while run 20 signed off run 19, and has
-not been signed off. Its slews under sign-off's extraction, the figure
-that it was made for, are unchecked.
+Run 21 was built on four threads while run 20 signed off run 19. Sign-off's
+timing and electrical groups alone (``--only electrical,slack``) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 19 (run 20)
+     - run 21
+   * - setup at SS / hold at FF
+     - +1.6 / +12.6 ps
+     - +23.5 / +13.0 ps
+   * - slew misses, SS / TT / FF
+     - 80 / 51 / 35
+     - 179 / 138 / 124
+   * - worst slew
+     - 0.412 ns (channel_drive_2331/A)
+     - 0.489 ns (u_slice_7/fill_data[234])
+
+::
+
+   fail slew/func/SS: 179 pins over; worst u_slice_7/fill_data[234] 0.4889 ns (at most 0.3171)
+
+So the routed repair's buffers on these nets, small as some were, had
+mended more slews than they broke, against an extraction that reads the
+long nets better than the placement estimate. Holding the nets trades slew
+for setup, and slew is the open item, so the change was reverted and the
+flow is that of run 19 again.

@@ -237,7 +237,7 @@ SRAMs add 5,793.5 um2.
    * - 21
      - 94e48d8
      - top
-     - routed, filled (not signed off)
+     - routed, filled; sign-off timing and electrical only (179 slew misses)
      - +24.7
      - 0
      - +15.1

@@ -101,3 +101,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_increments_per_1000_cycles"
 min = 3000
+
+# Outline fixed at RTL freeze: 601.83 x 401.22 um, 3:2 with the long side
+# north, from four slices at 53% and channels of at most 12 um. The band is
+# narrower than one step of the 0.81 x 0.54 um outline grid either way.
+[[goal]]
+figure = "die_area_um2"
+min = 241400
+max = 241500

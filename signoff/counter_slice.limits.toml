@@ -30,3 +30,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Slice outline fixed at RTL freeze: 140.832 x 158.76 um at 53% utilization.
+# It stays unchanged through the late change.
+[[goal]]
+figure = "die_area_um2"
+min = 22250
+max = 22470

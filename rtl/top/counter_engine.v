@@ -74,9 +74,8 @@ module counter_engine (
         .reset_n       (apb_reset_n)
     );
 
-    // The synchroniser sits by the south pins and the band takes its output
-    // through one register, so that neither the pin nor the synchroniser has
-    // to reach the whole band within one cycle.
+    // The band takes the synchroniser's output through one register, so that
+    // the synchroniser does not have to reach the whole band within one cycle.
     reg reset_n;
 
     always @(posedge clk) begin

@@ -434,6 +434,7 @@ no tool.
      - A comment in the top's RTL still says that the synchroniser sits by
        the south pins.
      - minor
-     - Not changed: the RTL is frozen, and a comment is no reason to open
-       it. The specification gives the placement.
-     - none
+     - Corrected as a comment-only change to the frozen RTL. Sign-off's
+       equivalence and RTL checks found the changed RTL equal to the
+       synthesized and routed netlists of run 19.
+     - sign-off ``--only equiv,rtl`` on commit e0f1fd1

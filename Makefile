@@ -107,7 +107,7 @@ $(SLICE_DIR)/floorplan.odb $(SLICE_DIR)/floorplan.def &: $(SLICE_DIR)/floorplan.
 	$(SLICE_LAYOUT_ENV) $(call layout,flow/slice/floorplan.tcl,$(SLICE_DIR)/floorplan.log)
 
 # Placement, scan stitching and placed timing
-SLICE_PLACE_SCRIPTS := flow/slice/place.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl $(SLICE_SETTINGS)
+SLICE_PLACE_SCRIPTS := flow/slice/place.tcl flow/slice/spares.tcl flow/common/scan_stitch.tcl flow/common/timing_report.tcl $(SLICE_SETTINGS)
 
 $(SLICE_DIR)/place.stamp: FORCE $(SLICE_DIR)/floorplan.odb
 	$(call stamp,$(SLICE_DIR)/floorplan.odb $(SLICE_SDC) $(SLICE_PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place*.tcl),$(PNR_VERSION))

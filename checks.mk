@@ -33,7 +33,7 @@ need = for file in $(1); do test -s $$file || { echo "FAIL $(2): $$file is missi
 # its pass line and no fail line
 verdict = { [ $$status -eq 0 ] && grep -q '$(2)' $(1) && ! grep -q '$(3)' $(1); }
 
-.PHONY: checks check-scan-slice check-scan-top check-reset-x check-targets-slice check-targets-top check-flat-timing
+.PHONY: checks check-scan-slice check-scan-top check-reset-x check-targets-slice check-targets-top check-flat-timing port-budgets
 
 # Everything that can run. The top's checks wait for its routed netlist.
 CHECKS_NOW := check-scan-slice check-reset-x check-targets-slice
@@ -234,5 +234,34 @@ check-flat-timing:
 	  if ! $(call verdict,$(FLAT_DIR)/flat_timing_$$corner.log,^flat_timing: all passed,^FAIL); then \
 	    tail -2 $(FLAT_DIR)/flat_timing_$$corner.log; echo "FAIL flat-timing $$corner: see $(FLAT_DIR)/flat_timing_$$corner.log"; failed=1; \
 	  fi; \
+	done; \
+	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Port budgets of the slice as the flat engine meets them, in func mode and
+# for the scan chains in shift mode, at SS and FF. Each corner and mode times
+# the slice alone by its own constraints first, then the flat engine as flat
+# timing reads it. A figure, not a check: it fails only when a pin or an
+# interface cannot be timed.
+BUDGETS_DIR := $(CHECKS_DIR)/port-budgets
+
+port-budgets:
+	@$(call need,$(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(SLICE_FINAL_NETLIST) $(SLICE_FINAL_SPEF) $(SLICE_SDC) $(TOP_SDC),port-budgets)
+	@rm -rf $(BUDGETS_DIR) && mkdir -p $(BUDGETS_DIR)
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    for level in slice flat; do \
+	      log=$(BUDGETS_DIR)/$${level}_$${mode}_$$corner.log; status=0; \
+	      BUDGET_LEVEL=$$level BUDGET_MODE=$$mode BUDGET_SLICE_SDC=$(SLICE_SDC) FLAT_CORNER=$$corner FLAT_DIR=$(BUDGETS_DIR) \
+	      FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) FLAT_SLICE_SPEF=$(SLICE_FINAL_SPEF) \
+	      FLAT_TOP_SPEF=$(TOP_FINAL_SPEF) FLAT_SDC=$(TOP_SDC) \
+	        $(call check_layout,scripts/port_budgets.tcl,$$log) || status=$$?; \
+	      grep -E '^(PASS|FAIL|FIGURE)' $$log || true; \
+	      if ! $(call verdict,$$log,^port_budgets: all passed,^FAIL); then \
+	        tail -2 $$log; echo "FAIL port-budgets $$level $$mode $$corner: see $$log"; failed=1; break; \
+	      fi; \
+	    done; \
+	  done; \
 	done; \
 	exit $$failed

@@ -41,57 +41,62 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 35 [all_outputs]
 
-# Port budgets. The top registers its side of every port and keeps 650 ps of the
-# cycle, counted from the mean clock arrival at our port registers.
+# Port budgets: the delay that the top keeps outside the slice, counted from
+# the mean clock arrival at our port registers. The figures are flat timing of
+# run 19 plus margins (Integration notes, Slice port budgets). Output minima
+# stay at 0 ps where the top needs more: its own hold repair delays the data
+# once, where a row needs it, while a fix here is copied into all eight slices.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set budget 650
 
 # Reset
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 485 [get_ports rst_n]
+set_input_delay {*}$outside -min 15 [get_ports rst_n]
 
 # Request interface
 set request_inputs [get_ports {req_valid req_line[*] req_index[*] req_reads[*] req_writes[*] req_sweep req_halve}]
-set_input_delay {*}$outside -max $budget $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
-set_output_delay {*}$outside -max $budget [get_ports req_credit]
+set_input_delay {*}$outside -max 660 $request_inputs
+set_input_delay {*}$outside -min 30 $request_inputs
+set_output_delay {*}$outside -max 430 [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # Fill request interface
 set fill_request_outputs [get_ports {fill_req_valid fill_req_line[*]}]
-set_output_delay {*}$outside -max $budget $fill_request_outputs
+set_output_delay {*}$outside -max 735 $fill_request_outputs
 set_output_delay {*}$outside -min 0 $fill_request_outputs
-set_input_delay {*}$outside -max $budget [get_ports fill_req_credit]
-set_input_delay {*}$outside -min 0 [get_ports fill_req_credit]
+set_input_delay {*}$outside -max 570 [get_ports fill_req_credit]
+set_input_delay {*}$outside -min 50 [get_ports fill_req_credit]
 
 # Fill data interface
 set fill_inputs [get_ports {fill_valid fill_data[*]}]
-set_input_delay {*}$outside -max $budget $fill_inputs
-set_input_delay {*}$outside -min 0 $fill_inputs
-set_output_delay {*}$outside -max $budget [get_ports fill_credit]
-set_output_delay {*}$outside -min 0 [get_ports fill_credit]
+set_input_delay {*}$outside -max 760 $fill_inputs
+set_input_delay {*}$outside -min 35 $fill_inputs
+set_output_delay {*}$outside -max 505 [get_ports fill_credit]
+set_output_delay {*}$outside -min 10 [get_ports fill_credit]
 
 # Write-back interface
 set writeback_outputs [get_ports {wb_valid wb_line[*] wb_data[*] wb_sweep}]
-set_output_delay {*}$outside -max $budget $writeback_outputs
+set_output_delay {*}$outside -max 635 $writeback_outputs
 set_output_delay {*}$outside -min 0 $writeback_outputs
-set_input_delay {*}$outside -max $budget [get_ports wb_credit]
-set_input_delay {*}$outside -min 0 [get_ports wb_credit]
+set_input_delay {*}$outside -max 580 [get_ports wb_credit]
+set_input_delay {*}$outside -min 30 [get_ports wb_credit]
 
 # Status
-set_output_delay {*}$outside -max $budget [get_ports tag_error]
+set_output_delay {*}$outside -max 645 [get_ports tag_error]
 set_output_delay {*}$outside -min 0 [get_ports tag_error]
 
-# Scan interface. Outside shift mode the scan ports are timed like the others,
-# so that no endpoint is left unconstrained.
-set scan_budget $budget
+# Scan interface. The chains run to and from the top's scan ports, which keep
+# 4 ns outside the engine. Outside shift mode the maximum is only there so
+# that no endpoint is left unconstrained, and the minimum holds in every mode.
+set scan_input_budget 650
+set scan_output_budget 650
 if {$mode eq "shift"} {
-    set scan_budget 4000
+    set scan_input_budget 5530
+    set scan_output_budget 4825
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $scan_input_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -5 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # scan_en changes only at the shift clock. The flow, which leaves it free,
@@ -100,6 +105,6 @@ if {$mode eq "flow"} {
     set_input_delay {*}$outside -max 0 [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-    set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
-    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_en]
+    set_input_delay {*}$outside -min -5 [get_ports scan_en]
 }

@@ -109,3 +109,324 @@ domain and one in its ``apb_clk`` domain, and no chain mixes the domains.
 Every stage of a chain inverts, because the library's scan flop has only an
 inverted output. ``scan_mode`` bypasses both reset synchronisers. Clock
 gates take their test enable from ``scan_en``.
+
+Each slice also holds four spare scan flops for the late change, on no chain.
+They are clocked by ``clk`` and every input, ``SE`` and ``SI`` included, is
+tied low, so test tools see them as flops that hold 0.
+
+Slice port budgets
+------------------
+
+The slice is laid out and signed off on its own, so each of its ports has a
+budget: the delay that the top keeps outside the slice, counted from the
+mean clock arrival at the slice's registers. Each port has a maximum, which
+setup checks, and a minimum, which hold checks. The specification gave
+every port 650 ps and a 0 ps minimum. That minimum made the slice's layout
+add about 4,750 hold cells, most of them on the fill data inputs, although
+the top's data reaches those pins 66 ps or more after the edge even at FF.
+The budgets below are measured on the flat engine instead.
+
+``make port-budgets`` measures them at SS and FF. For each corner it times
+the slice alone by its own constraints, then the routed top with the routed
+slice in all eight places, each level with the flow's parasitics, as flat
+timing reads them. Func mode gives every interface but scan, whose paths it
+blocks, and shift mode gives the scan chains. The report lists, for every
+pin of every instance, the latest and earliest arrival (inputs) or required
+time (outputs), the same counted from that instance's mean clock arrival,
+the flat slacks, and the budget that the pin meets. A pin or interface that
+cannot be timed fails the run.
+
+Derivation
+~~~~~~~~~~
+
+A budget enters the slice's own slack one for one. A picosecond more of
+maximum delay takes a picosecond of setup slack at that port, and a
+picosecond more of minimum delay gives one of hold slack. For each pin of
+each instance we therefore take the budget at which the slice alone would
+see the slack that the flat engine has through that pin::
+
+   setup:  B_max = B + S_slice - S_flat
+   hold:   B_min = B - S_slice + S_flat
+
+Here B is the budget in the slice's constraints, S_slice the slice's worst
+slack at the port under them, and S_flat the worst slack of the paths
+through that pin in the flat engine. For example, ``req_valid`` of
+``u_slice_0`` has 52.3 ps of setup slack alone with its 650 ps budget and
+439.8 ps in the flat engine at SS, so the top uses 262.6 ps of it. The
+result does not depend on B: the run with the new constraints gave every
+figure again to 0.1 ps.
+
+The arrival at the pin counted from the mean clock arrival is listed beside
+it, but it is not the budget. It leaves out what the slice's own timing
+adds around the pin: the driving cell that the slice's constraints put on
+every input, the slow edge of the top's long wires at the first cell inside
+the slice, and the clock pessimism between early and late arrival, which
+flat timing removes on the common part of the tree and the slice's timing
+counts at its reference register. On run 19 the two figures differ by -83
+to +201 ps from pin to pin.
+
+Margins
+~~~~~~~
+
+Each budget holds the worst instance of both rows with 30 ps on setup and
+20 ps on hold, rounded outward to 5 ps. The margins cover sign-off's own
+extraction (on the layout of run 19 it gave the top +1.6 ps of setup at SS
+against the flow's +7.8 ps) and small changes in the top's repair. A new
+layout of the top is measured again with ``make port-budgets`` before the
+budgets are trusted.
+
+On top of that we keep a clock-change allowance. Run 19 clocks the top's
+flops 35.4 ps later than the slices' flops at SS (39.7 ps by ``make
+checks``, which takes the slices' insertion from the slice alone) and 9.6 ps
+later at FF, and the top's tree is being rebuilt to balance them. Once the
+top is clocked earlier against the slices, its data reaches slice inputs
+earlier and it needs slice outputs earlier. We therefore take 40 ps at SS
+and 10 ps at FF off every input minimum and add 40 ps to every output
+maximum. Input maxima and output minima only gain from the change and keep
+their measured figures. A tree that overshoots the balance, with the top's
+flops earlier than the slices', would eat into the margins of input hold
+and output setup.
+
+Hold is checked at SS and at FF with one minimum, so each minimum is the
+lower of the two corners. For inputs that is FF. Output minima stay at
+0 ps wherever the flat engine asks for more (a negative minimum, marked
+"top" in the table below). There the top's capturing registers are clocked
+after the slices' and the near row's wires are short, and the top's own
+hold repair delays the data where a row needs it. A hold fix inside the
+slice would be copied into all eight slices, and with the write-back
+minimum of -115 ps it left 531 of the slice's outputs failing hold at FF by
+up to 30 ps in a trial layout, because the same paths have to meet their
+setup budget at SS.
+
+Budgets
+~~~~~~~
+
+The near row is ``u_slice_0`` to ``u_slice_3`` and the far row
+``u_slice_4`` to ``u_slice_7``. All figures are in ps, from run 19 (commit
+263d802) with the routed slice of commit 25b467b. Slack is the budget less
+the worst figure of a row for setup, and the worst figure less the budget
+for hold, at the worse corner. A negative hold slack marked "top" is the
+delay that the top's own hold repair adds.
+
+.. list-table:: Setup, SS
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - near row
+     - far row
+     - maximum
+     - slack, near
+     - slack, far
+   * - request
+     - input
+     - 531.8
+     - 629.7
+     - 660
+     - 128.2
+     - 30.3
+   * - request
+     - output
+     - 73.6
+     - 356.5
+     - 430
+     - 356.4
+     - 73.5
+   * - fill request
+     - input
+     - 449.7
+     - 535.4
+     - 570
+     - 120.3
+     - 34.6
+   * - fill request
+     - output
+     - 529.7
+     - 660.4
+     - 735
+     - 205.3
+     - 74.6
+   * - fill data
+     - input
+     - 682.3
+     - 725.8
+     - 760
+     - 77.7
+     - 34.2
+   * - fill data
+     - output
+     - 410.9
+     - 434.0
+     - 505
+     - 94.1
+     - 71.0
+   * - write-back
+     - input
+     - 280.9
+     - 546.2
+     - 580
+     - 299.1
+     - 33.8
+   * - write-back
+     - output
+     - 560.6
+     - 472.8
+     - 635
+     - 74.4
+     - 162.2
+   * - ``tag_error``
+     - output
+     - 271.0
+     - 573.0
+     - 645
+     - 374.0
+     - 72.0
+   * - ``rst_n``
+     - input
+     - 257.1
+     - 452.5
+     - 485
+     - 227.9
+     - 32.5
+   * - scan, shift mode
+     - input
+     - 5,495.2
+     - 4,623.7
+     - 5,530
+     - 34.8
+     - 906.3
+   * - scan, shift mode
+     - output
+     - 4,504.2
+     - 4,751.5
+     - 4,825
+     - 320.8
+     - 73.5
+
+.. list-table:: Hold, FF / SS
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - near row
+     - far row
+     - minimum
+     - slack, near
+     - slack, far
+   * - request
+     - input
+     - 62.8 / 143.7
+     - 109.7 / 236.8
+     - 30
+     - 32.8
+     - 79.7
+   * - request
+     - output
+     - -17.6 / -41.2
+     - 56.8 / 71.8
+     - 0
+     - -41.2 (top)
+     - 56.8
+   * - fill request
+     - input
+     - 80.7 / 178.9
+     - 162.2 / 334.2
+     - 50
+     - 30.7
+     - 112.2
+   * - fill request
+     - output
+     - -22.7 / -40.6
+     - 36.4 / 19.5
+     - 0
+     - -40.6 (top)
+     - 19.5
+   * - fill data
+     - input
+     - 65.7 / 134.1
+     - 98.9 / 203.4
+     - 35
+     - 30.7
+     - 63.9
+   * - fill data
+     - output
+     - 31.2 / 80.7
+     - 44.2 / 36.2
+     - 10
+     - 21.2
+     - 26.2
+   * - write-back
+     - input
+     - 63.1 / 147.0
+     - 140.0 / 297.4
+     - 30
+     - 33.1
+     - 110.0
+   * - write-back
+     - output
+     - -43.6 / -92.9
+     - -22.1 / -76.6
+     - 0
+     - -92.9 (top)
+     - -76.6 (top)
+   * - ``tag_error``
+     - output
+     - -14.2 / -33.0
+     - 57.8 / 55.9
+     - 0
+     - -33.0 (top)
+     - 55.9
+   * - ``rst_n``
+     - input
+     - 47.3 / 115.5
+     - 110.8 / 221.5
+     - 15
+     - 32.3
+     - 95.8
+   * - scan, shift mode
+     - input
+     - 103.5 / 184.5
+     - 26.6 / 77.2
+     - -5
+     - 108.5
+     - 31.6
+   * - scan, shift mode
+     - output
+     - 28.7 / 44.8
+     - -31.1 / -69.5
+     - 0
+     - 28.7
+     - -69.5 (top)
+
+Scan chains run between the top's scan ports and the slices, so their
+budgets include the 4 ns that the engine's own scan budget leaves outside
+it. Outside shift mode the scan ports keep a 650 ps maximum, which only
+keeps their ends timed, and the same minima.
+
+A budget is the top's share of the cycle and the slice gets the rest, so a
+budget can only go down where the top uses less. The top uses more than
+650 ps on the far row's fill data inputs (725.8 ps at ``u_slice_7``) and
+fill request outputs (660.4 ps, and 40 ps more once the clocks balance), so
+these two budgets rise and leave the slice 240 ps and 265 ps of the cycle.
+Against the routed slice of commit 25b467b the new budgets fail on setup
+in these places, which the slice's next layout has to mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - check
+     - ports failing
+     - worst slack
+   * - fill data inputs
+     - setup, SS
+     - 401 of 513
+     - -61.3 ps
+   * - fill request outputs
+     - setup, SS
+     - 17 of 19
+     - -38.8 ps
+
+The fill data paths of that slice still carry the hold cells of the 0 ps
+minimum (two cells and 126 ps at SS behind ``fill_data[3]`` of
+``u_slice_0``), which the 35 ps minimum removes.

@@ -627,10 +627,18 @@ Slice port budgets
 
 Every crossing runs from a flop on one side to a flop on the other. The top's
 side holds up to 600 um of wire (repeated in the band, bare over the near row
-on M7), so it gets 650 ps of the 1,000 ps cycle and the slice gets the rest:
-every slice input and output has a budget of 650 ps outside the slice. The
-slice's 350 ps cover a flop's clock-to-output or setup (about 60 ps at SS),
-30 ps of uncertainty and an edge buffer.
+on M7). The first layouts gave every slice port 650 ps of the 1,000 ps cycle
+outside the slice and a 0 ps minimum. The slice's 350 ps covered a flop's
+clock-to-output or setup (about 60 ps at SS), 30 ps of uncertainty and an
+edge buffer.
+
+The budgets are now taken from flat timing of the routed engine, one
+maximum and one minimum for each interface, each holding the worst of the
+eight instances with a margin. The far row's fill data, whose wire crosses
+the near slice, keeps 760 ps outside the slice, and the slice meets its
+setup in the 240 ps left. Input minima of 15 to 50 ps replace the 0 ps that
+made the slice add hold cells on every input. *Integration notes*, section
+*Slice port budgets*, gives the figures, their derivation and margins.
 
 Throughput and sizes
 ~~~~~~~~~~~~~~~~~~~~
@@ -697,6 +705,63 @@ After the design is frozen, writes will count twice. The frozen design adds
 reads plus writes in ``counter_update``, both to a cached counter and to a
 partial count. The change makes that amount reads plus twice the writes, in
 that one place beside the data SRAMs, where spare cells are placed for it.
+
+Spare cells
+~~~~~~~~~~~
+
+The amount grows from 5 to 6 bits (15 reads and 15 writes make 45). Bit 0 of
+the new amount is reads[0], and the rest comes from a 3-bit plus 4-bit adder
+(reads[3:1] plus writes) of two half adders and two full adders, in place of
+the frozen design's sum of two 4-bit counts. The new top bit turns bit 5 of
+two more adders from a half adder into a full adder: the sum of the partial
+count, and the raised counter of a hit. The amount registers of the read and
+write stages each need one more flop. Built afresh rather than rewired, the
+change therefore takes at most 20 cells: eight XOR2, two AND2, four majority
+gates, two inverters (the scan flop has only an inverted output), two
+buffers and two flops.
+
+The logic of ``counter_update`` is spread over both logic columns and the
+rows above the data SRAMs, where the placer moves it as the port budgets
+change. Each column therefore gets a group of 24 spare cells that can take
+the whole change by itself, so the slice holds 48, more than twice what the
+change needs. All are LVT.
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 3 each
+   * - ``FAx1``, ``MAJx2``, ``AND2x2``
+     - 2 each
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+   * - ``INVx2``, ``BUFx4f``
+     - 2 each
+   * - ``SDFHx1``
+     - 2
+
+A group is placed after global placement, in rows of at most 4 um around
+the point of its column nearest to the centre of the ``u_counter_update``
+cells there. The column is the space between the two data SRAMs' pin edges,
+over their height, so a group always stands beside the SRAMs. When the
+placer puts that logic above the SRAMs, the group stands at the top of the
+column. Every input has a tie-low cell of its own and every output is left
+open. The gates and their tie cells are fixed and kept from repair. The
+spare flops are fixed too but not kept, because the tree builder must reach
+their clock pins, and they stay off the scan chains. The floorplan check
+counts the spares by cell, and fails when one is missing, has an input off
+its own tie cell or stands more than 8 um from that point.
+
+In the routed slice of the port budgets in *Integration notes* (sign-off
+run 23), the west group is centred at (42.6, 86.2) um and the east group at
+(105.9, 86.2) um, at the tops of their columns just above the data SRAMs.
+The ``counter_update`` cells nearest them stand above the SRAMs too, with
+their centres 35.1 um and 24.3 um away. Both groups were complete and in the
+same places after the clock tree, routing and fill.
 
 Verification
 ------------

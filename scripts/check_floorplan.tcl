@@ -23,6 +23,7 @@ set expected_north {
     tag_error
 }
 set expected_south_prefixes {scan_en scan_in scan_out}
+set spare_reach 8.0
 set limits_file signoff/counter_slice.limits.toml
 
 set failures 0
@@ -349,6 +350,11 @@ check routing-layers {
         [expr {[llength $problems] ? [join [lrange [lsort -unique $problems] 0 9] "; "] : "signals to $top_layer, pins and grid to $top_supply, supply pins on $top_supply"}]
 }
 
+# Spare cells for the late change, which stay off the scan chains
+proc spare {inst} {
+    regexp {^spare_(west|east)_\d+$} [$inst getName]
+}
+
 # Scan chains, traced from each scan_in through buffers and pairs of inverters
 proc buffered_sinks {net} {
     set sinks {}
@@ -484,6 +490,9 @@ check chains {
     set flops 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
+        if {[spare $inst]} {
+            continue
+        }
         if {[regexp {^(DFF|DHL|DLL)} $master]} {
             lappend problems "[$inst getName] ($master) is no scan flop"
         } elseif {[string match SDF* $master]} {
@@ -514,11 +523,167 @@ check scan-enable {
     }
     set missing 0
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $reached [$inst getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![spare $inst] && ![dict exists $reached [$inst getName]]} {
             incr missing
         }
     }
     judge scan-enable [expr {$missing == 0}] "$missing scan flops with SE off scan_en, [dict size $reached] on it"
+}
+
+# Spares: the settings' count of each cell in both logic columns, every input
+# on a tie cell of its own, clock pins on the clock port and outputs open.
+# Each group stands beside the data SRAMs, within reach of the point of its
+# column nearest to the centre of counter_update's cells there. That point is
+# the centre itself while the logic fills the column, and the top of the
+# column when the placer puts the logic above the SRAMs.
+check spares {
+    set problems {}
+    set data [lsort -integer -index 0 [lmap inst [dict get $macros $data_sram] {list [[$inst getBBox] xMin] $inst}]]
+    if {[llength $data] != 4} {
+        error "[llength $data] data SRAMs"
+    }
+    set columns {}
+    foreach {west east} [lmap entry $data {lindex $entry 1}] name {west east} {
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        dict set columns $name [list [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+            [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
+    }
+    set logic {}
+    set found {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[string match u_counter_update* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            dict for {name column} $columns {
+                lassign $column x0 y0 x1 y1
+                if {[$box xCenter] > $x0 && [$box xCenter] < $x1} {
+                    dict lappend logic $name [list [$box xCenter] [$box yCenter]]
+                }
+            }
+        } elseif {[spare $inst]} {
+            dict lappend found [lindex [split [$inst getName] _] 1] $inst
+        }
+    }
+    set wanted 0
+    set counted 0
+    set tied 0
+    set clocked 0
+    set groups {}
+    dict for {name column} $columns {
+        lassign $column x0 y0 x1 y1
+        set insts [expr {[dict exists $found $name] ? [dict get $found $name] : {}}]
+        incr counted [llength $insts]
+
+        # Count by cell, and the names that the placement gave
+        set by_master {}
+        foreach inst $insts {
+            dict incr by_master [[$inst getMaster] getName]
+        }
+        set index 0
+        set counts {}
+        dict for {master count} $spare_cells {
+            set have [expr {[dict exists $by_master $master] ? [dict get $by_master $master] : 0}]
+            if {$have != $count} {
+                lappend counts "$have of $count $master"
+            }
+            incr index $count
+        }
+        dict for {master count} $by_master {
+            if {![dict exists $spare_cells $master]} {
+                lappend counts "$count $master, which the settings do not list"
+            }
+        }
+        if {[llength $counts]} {
+            lappend problems "the $name column holds [join $counts {, }]"
+        }
+        incr wanted $index
+        set missing {}
+        for {set i 0} {$i < $index} {incr i} {
+            if {[$block findInst "spare_${name}_$i"] eq "NULL"} {
+                lappend missing "spare_${name}_$i"
+            }
+        }
+        if {[llength $missing]} {
+            lappend problems "[llength $missing] of the $name column missing ([join [lrange $missing 0 2] {, }][expr {[llength $missing] > 3 ? ", ..." : ""}])"
+        }
+        if {![llength $insts]} {
+            continue
+        }
+
+        # Distance from the point of the column nearest to the centre of
+        # counter_update's cells there
+        if {![dict exists $logic $name]} {
+            lappend problems "no cell of u_counter_update in the $name column"
+            continue
+        }
+        set points [dict get $logic $name]
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        set anchor_x [expr {min(max($centre_x, $x0), $x1)}]
+        set anchor_y [expr {min(max($centre_y, $y0), $y1)}]
+
+        set farthest 0.0
+        foreach inst $insts {
+            set box [$inst getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+            set distance [um [expr {hypot($x - $anchor_x, $y - $anchor_y)}]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $spare_reach} {
+                lappend problems [format "%s stands %.1f um from (%.1f, %.1f)" [$inst getName] $distance [um $anchor_x] [um $anchor_y]]
+            }
+            if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+                lappend problems "[$inst getName] is outside the $name column"
+            }
+            if {![$inst isPlaced]} {
+                lappend problems "[$inst getName] is not placed"
+            }
+            set sequential [[$inst getMaster] isSequential]
+            if {!$sequential && ![$inst isDoNotTouch]} {
+                lappend problems "[$inst getName] is not dont_touch"
+            }
+
+            # Pins: tied inputs, clock from the port, open outputs
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                set net [$iterm getNet]
+                set pin "[$inst getName]/[$mterm getName]"
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[$mterm getSigType] eq "CLOCK"} {
+                    if {[clock_root $iterm] ne $spare_clock} {
+                        lappend problems "$pin is not clocked from $spare_clock"
+                    } else {
+                        incr clocked
+                    }
+                } elseif {[$mterm getIoType] eq "INPUT"} {
+                    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie} {
+                        lappend problems "$pin is not on a $spare_tie"
+                    } elseif {[llength [$net getITerms]] != 2} {
+                        lappend problems "$pin shares its tie cell"
+                    } elseif {![[$driver getInst] isDoNotTouch]} {
+                        lappend problems "the tie cell of $pin is not dont_touch"
+                    } else {
+                        incr tied
+                    }
+                } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                    lappend problems "$pin drives [$net getName]"
+                }
+            }
+        }
+        lappend groups [format "%s within %.1f um of (%.1f, %.1f), %.1f um from the centre of %d cells" \
+            $name $farthest [um $anchor_x] [um $anchor_y] \
+            [um [expr {hypot($centre_x - $anchor_x, $centre_y - $anchor_y)}]] [llength $points]]
+    }
+    if {!$counted} {
+        lappend problems "no spare cell"
+    }
+    judge spares [expr {![llength $problems]}] [expr {[llength $problems]
+        ? "[llength $problems] problems: [join [lrange $problems 0 9] {; }]"
+        : [format "%d of %d spare cells, %d inputs on tie cells, %d clock pins on %s, outputs open; %s (reach %.1f um)" \
+            $counted $wanted $tied $clocked $spare_clock [join $groups "; "] $spare_reach]}]
 }
 
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]

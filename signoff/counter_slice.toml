@@ -15,20 +15,81 @@ sdc = ["constraints/counter_slice.sdc"]
 name = "shift"
 sdc = ["constraints/counter_slice.sdc"]
 
-# Slice budgets: the top keeps 650 ps of every crossing for its flop and wire
+# Slice budgets by interface, in ns outside the slice: flat timing of run 19
+# plus margins (Integration notes, Slice port budgets)
 [[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+name = "req_*"
+modes = ["func", "shift"]
+input_ns = [0.03, 0.66]
+output_ns = [0.0, 0.43]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
+name = "fill_req_*"
+modes = ["func", "shift"]
+input_ns = [0.05, 0.57]
+output_ns = [0.0, 0.735]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "fill_valid"
+modes = ["func", "shift"]
+input_ns = [0.035, 0.76]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "fill_data*"
+modes = ["func", "shift"]
+input_ns = [0.035, 0.76]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "fill_credit"
+modes = ["func", "shift"]
+output_ns = [0.01, 0.505]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func", "shift"]
+input_ns = [0.03, 0.58]
+output_ns = [0.0, 0.635]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "tag_error"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.645]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.015, 0.485]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [-0.005, 5.53]
+output_ns = [0.0, 4.825]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Every other port, and scan outside shift mode: the loosest of the above
+[[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [0.05, 0.485]
+output_ns = [0.01, 0.43]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -24,6 +24,9 @@ source flow/common/scan_stitch.tcl
 # Timing-driven placement from there
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
 
+# Spare cells beside counter_update, ahead of every repair
+source flow/slice/spares.tcl
+
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

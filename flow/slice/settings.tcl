@@ -55,6 +55,30 @@ set supply_pin_layer M6
 # Placement
 set place_density 0.60
 
+# Spare cells. One group stands in each logic column beside counter_update's
+# cells, and each group can take the whole late change by itself. They are
+# LVT because the change adds logic to placed paths, and a metal-only change
+# cannot swap a threshold later. Every input is tied low by a tie cell of its
+# own, and the flops' clock pins go on the clock port's net, so that the tree
+# reaches them.
+set spare_cells {
+    XOR2x2_ASAP7_75t_L 3
+    XNOR2x2_ASAP7_75t_L 3
+    FAx1_ASAP7_75t_L 2
+    MAJx2_ASAP7_75t_L 2
+    AND2x2_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    AOI21x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1
+    INVx2_ASAP7_75t_L 2
+    BUFx4f_ASAP7_75t_L 2
+    SDFHx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clock clk
+set spare_row_length 4.0
+
 # Scan: chains of each clock, by index of scan_in and scan_out
 set scan_chains {clk {0 1 2 3}}
 set scan_band 4.32

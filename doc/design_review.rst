@@ -364,11 +364,18 @@ fault.
        over 170 um of M7 reaches about 150 ps of slew, so most repeaters
        would fix nothing.
      - minor
-     - Kept, and listed in the README as a departure from the plan. Sign-off
-       measured 0.39 to 0.48 ns of slew on 204 far-slice output nets of the
-       unrepeated top (run 7), against a limit of 0.32 ns, so the hand
-       estimate does not hold for the extracted wires.
-     - run 7 (before) and the sign-off electrical group on the rebuilt top
+     - Kept, and listed in the README and in the pending list as a miss of
+       the requirements, not only of the plan. Sign-off measured 0.39 to
+       0.48 ns of slew on 204 far-slice output nets of the unrepeated top
+       (run 7), against a limit of 0.32 ns, so the hand estimate does not
+       hold for the extracted wires. The rows could go only if the far row's
+       nets met slew without them. Three attempts on the far row's inputs,
+       which cross the same wires behind a BUFx16f, did not get there:
+       buffers at the foot of the band (run 19, 80 pins over at SS),
+       holding those nets out of the routed repair (run 21, 179) and twice
+       the M7 spacing (run 24, which did not route). The far slices'
+       outputs would drive the same wires with weaker cells.
+     - runs 7, 19, 21 and 24, and the sign-off electrical group
 
 Review of the far-row drivers and the reset synchroniser in the band
 --------------------------------------------------------------------

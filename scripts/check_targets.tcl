@@ -158,6 +158,27 @@ if {$level eq "slice"} {
         set limit 12.0
         judge channels [expr {$widest_x <= $limit && $widest_x >= 0 && $widest_y <= $limit && $widest_y >= 0}] \
             [format "widest %.3f um west to east, %.3f um between the rows, limit %.1f um" $widest_x $widest_y $limit]
+
+        # Plain channels: no placed cell but taps and fill between the rows
+        # of slices or between their columns
+        set west [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]]
+        set east [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] xMax}]]
+        set south [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] yMin}]]
+        set north [tcl::mathfunc::max {*}[lmap inst $slices {[$inst getBBox] yMax}]]
+        set in_channels 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || ![$inst isPlaced]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$box xMin] >= $east || [$box xMax] <= $west || [$box yMin] >= $north || [$box yMax] <= $south} {
+                continue
+            }
+            incr in_channels
+        }
+        figure channel_cells $in_channels "placed cells between the slices, taps and fill aside"
+        judge plain-channels [expr {$in_channels == 0}] "$in_channels placed cells between the slices"
     }
 
     # Pins: the north edge west to east in the interface's order, buses from

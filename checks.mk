@@ -265,3 +265,24 @@ port-budgets:
 	  done; \
 	done; \
 	exit $$failed
+
+# ---------------------------------------------------------------------------
+# Placed cells of each routed level by kind (logic, taps, clock tree, hold,
+# repeaters, spares), and the engine's total of the top and eight slices. A
+# figure, not a check: it fails only when a level cannot be read.
+CELLS_DIR := $(CHECKS_DIR)/cells
+
+.PHONY: report-cells
+report-cells:
+	@$(call need,$(SLICE_FINAL_DB) $(TOP_FINAL_DB),report-cells)
+	@rm -rf $(CELLS_DIR) && mkdir -p $(CELLS_DIR)
+	@for level in slice top; do \
+	  db=$$([ $$level = slice ] && echo $(SLICE_FINAL_DB) || echo $(TOP_FINAL_DB)); \
+	  CELL_SPLIT_DB=$$db CELL_SPLIT_LEVEL=$$level \
+	    $(call check_layout,scripts/cell_split.tcl,$(CELLS_DIR)/$$level.log) || { tail -3 $(CELLS_DIR)/$$level.log; exit 1; }; \
+	  grep '^FIGURE' $(CELLS_DIR)/$$level.log; \
+	done; \
+	awk '$$1 == "FIGURE" && $$2 == "cells_slice_total" { slice = $$3 } $$1 == "FIGURE" && $$2 == "cells_top_total" { top = $$3 } \
+	  END { if (slice == "" || top == "") { print "FAIL report-cells: a total is missing"; exit 1 } \
+	  printf "FIGURE cells_engine_total %d (top %d and 8 slices of %d)\n", top + 8 * slice, top, slice }' \
+	  $(CELLS_DIR)/slice.log $(CELLS_DIR)/top.log

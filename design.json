@@ -77,7 +77,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=basic +seed=1",
-      "+test=tag_word +seed=2",
+      "+test=tag_word +seed=2 +fakeram7_64x28_upset=44",
       "+test=sweep +seed=3",
       "+test=hot_hold +seed=4",
       "+test=one_page +seed=5",

@@ -66,7 +66,7 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=basic +seed=1",
-      "+test=tag_word +seed=2",
+      "+test=tag_word +seed=2 +fakeram7_64x28_upset=44",
       "+test=sweep +seed=3",
       "+test=hot_hold +seed=4",
       "+test=one_page +seed=5",

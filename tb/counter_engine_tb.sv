@@ -218,18 +218,29 @@ module counter_engine_tb;
   int unsigned window_count[$];
   longint unsigned clean_victims_checked = 0;
 
-  // victims of one slice by set, and a pseudo-LRU model of its sets
-  int unsigned watch_slice = 0;
+  // victims by slice and set, and a pseudo-LRU model of every set
   bit victim_log_on = 0;
-  int unsigned victim_log [64][$];
-  int unsigned victim_expected [64][$];
-  int unsigned way_line [64][4];
-  bit way_valid [64][4];
-  bit way_dirty [64][4];
-  bit lru_pair [64];
-  bit lru_way [64][2];
+  int unsigned victim_log [8][64][$];
+  int unsigned victim_expected [8][64][$];
+  int unsigned way_line [8][64][4];
+  bit way_valid [8][64][4];
+  bit way_dirty [8][64][4];
+  bit lru_pair [8][64];
+  bit lru_way [8][64][2];
   int unsigned evicted_lines[$];
   longint unsigned victims_checked = 0;
+
+  // slices of the write-backs in the order they leave
+  bit grant_log_on = 0;
+  int unsigned grant_log[$];
+
+  // STATUS.TAG_ERROR bits that may read 1; every run but tag_word keeps them 0
+  logic [7:0] tag_errors_allowed = '0;
+
+  // Loops over every set are bounded by variables, because Verilator unrolls
+  // loops with constant bounds, which made the bench's C++ ten times larger.
+  int unsigned slice_count = 8;
+  int unsigned set_count = 64;
 
   // first fill request and first write-back of each line while watched
   bit order_watch = 0;
@@ -379,8 +390,10 @@ module counter_engine_tb;
         bench_fail($sformatf("victim write-back of line 0x%06h equals its DRAM copy: a clean line was written back", line));
       clean_victims_checked++;
     end
-    if (victim_log_on && slice_of(line) == watch_slice)
-      victim_log[set_of(line)].push_back(line);
+    if (victim_log_on)
+      victim_log[slice_of(line)][set_of(line)].push_back(line);
+    if (grant_log_on)
+      grant_log.push_back(slice_of(line));
     if (order_watch && !watch_wb_cycle.exists(line))
       watch_wb_cycle[line] = cycle;
     if (records_only && in_records(line)) begin
@@ -428,7 +441,7 @@ module counter_engine_tb;
   endtask
 
   function automatic void check_status(logic [31:0] value);
-    if (value[15:8] != 0)
+    if ((value[15:8] & ~tag_errors_allowed) != 0)
       bench_fail($sformatf("STATUS.TAG_ERROR is 0x%02h: a tag word was read with bad parity", value[15:8]));
     if ((value & 32'hFFFF_00FE) != 0)
       bench_fail($sformatf("STATUS reads 0x%08h: bits outside BUSY and TAG_ERROR are set", value));
@@ -847,6 +860,76 @@ module counter_engine_tb;
           u_samples.push(lane, residents[(lane + i) % 4] * 32 + (i % 32), i[0]);
       quiesce();
     end
+
+    tag_upset();
+  endtask
+
+  // A tag word read with bad parity. The SRAM model, given
+  // +fakeram7_64x28_upset=SET, leaves one bit set in word SET of every tag
+  // SRAM after the tag clear, so in every slice one way of each pair holds a
+  // bad word, whose tag is 0 or has one bit set. The slice must raise its own
+  // bit of STATUS.TAG_ERROR at the first lookup of the set.
+  task automatic tag_upset();
+    // two bits set or more, so never the tag of an upset way
+    int unsigned tags [6] = '{'h5A0, 'h5A1, 'h5A2, 'h5A3, 'h5A4, 'h5A5};
+    int unsigned set;
+    int unsigned valid_reading = 0, word_reading = 0;
+
+    if (!$value$plusargs("fakeram7_64x28_upset=%d", set)) begin
+      bench_fail("tag_word: no +fakeram7_64x28_upset=SET, so no tag word was upset");
+      return;
+    end
+    quiesce();
+    tag_errors_allowed = 8'hFF;
+    reg_expect(STATUS, 0, "tag_word: STATUS before the first lookup of the upset set");
+
+    // one slice at a time: the first lookup sets that slice's bit alone,
+    // which a write of 1 clears and a write of 0 or of other bits leaves
+    for (int slice = 0; slice < slice_count; slice++) begin
+      logic [31:0] own = 32'h100 << slice;
+      u_samples.push(slice % 4, line_of(slice, set, tags[0]) * 32 + slice);
+      quiesce();
+      reg_expect(STATUS, own, $sformatf("tag_word: STATUS after the first lookup of the upset set in slice %0d", slice));
+      reg_write(STATUS, 32'hFF00 & ~own);
+      reg_expect(STATUS, own, "tag_word: STATUS after a write of 1 to the other TAG_ERROR bits");
+      reg_write(STATUS, 0);
+      reg_expect(STATUS, own, "tag_word: STATUS after a write of 0");
+      reg_write(STATUS, own);
+      reg_expect(STATUS, 0, "tag_word: STATUS after a write of 1 to the set bit");
+    end
+
+    // Five more lines in every slice, on one lane each. The specification
+    // says that a bad word "is counted as valid with the tag that it holds",
+    // which can mean a valid line in the upset way or the word taken as it
+    // reads, valid bit and all. In the first case the upset ways take the
+    // third and fourth lines without a write-back and the sixth line evicts
+    // the second. In the second case a way whose valid bit reads 0 stays
+    // free, the set fills in way order and the sixth line evicts the third.
+    // Either way the first line leaves first and no upset way is written.
+    victim_log_on = 1;
+    for (int i = 1; i < 6; i++)
+      for (int slice = 0; slice < slice_count; slice++)
+        u_samples.push(slice % 4, line_of(slice, set, tags[i]) * 32 + (8 * i + slice) % 32, i[1]);
+    drain();
+    victim_log_on = 0;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      int unsigned written[$] = victim_log[slice][set];
+      int unsigned first = line_of(slice, set, tags[0]);
+      if (written.size() == 2 && written[0] == first && written[1] == line_of(slice, set, tags[1]))
+        valid_reading++;
+      else if (written.size() == 2 && written[0] == first && written[1] == line_of(slice, set, tags[2]))
+        word_reading++;
+      else
+        bench_fail($sformatf("tag_word: set %0d of slice %0d wrote back%s, expected 0x%06h and then 0x%06h or 0x%06h",
+                             set, slice, line_list(written), first, line_of(slice, set, tags[1]), line_of(slice, set, tags[2])));
+      victim_log[slice][set].delete();
+    end
+    $display("tag_word: the upset ways held a valid line in %0d slices and were taken as read in %0d",
+             valid_reading, word_reading);
+    quiesce();
+    reg_expect(STATUS, 32'hFF00, "tag_word: STATUS after misses in the upset set of every slice");
+    reg_write(STATUS, 32'hFF00);
+    reg_expect(STATUS, 0, "tag_word: STATUS after a write of 1 to every TAG_ERROR bit");
   endtask
 
   // Sweeps: snapshot, halving, held hot_ready, ignored START, wrap, R2, R11, R15
@@ -1208,53 +1291,95 @@ module counter_engine_tb;
     reg_expect(THRESHOLD, 32'hFFFF, "R16: THRESHOLD after the second rst_n");
     u_samples.mode = TRAFFIC_POOL;
     wait_cycles(1000);
+
+    scan_reset();
+    four_cycle_reset();
   endtask
 
-  // Edges of clk from the release of rst_n to the first edge at which lane 0
-  // is ready
+  // Edges of clk from the release of rst_n to the first edge after which
+  // lane 0 is ready
   task automatic reset_release_edges(output int unsigned edges);
     fork
       core_reset_pulse(20);
       begin
-        while (rst_n)
-          @(posedge clk);
-        while (!rst_n)
-          @(posedge clk);
-        edges = 1;
-        while (!sample_ready[0]) begin
+        @(negedge rst_n);
+        @(posedge rst_n);
+        edges = 0;
+        do begin
           @(posedge clk);
           edges++;
-        end
+          @(negedge clk);
+        end while (!sample_ready[0]);
       end
     join
   endtask
 
   // scan_mode hands rst_n to the logic without its synchroniser, so a
   // release reaches the engine two clk edges sooner than in functional use.
-  task automatic test_scan_reset();
-    int unsigned pool_lines[$];
+  task automatic scan_reset();
     int unsigned functional_edges, scan_edges;
 
-    for (int i = 0; i < 256; i++)
-      pool_lines.push_back('h31000 + i);
-    u_samples.pool = pool_lines;
-    u_samples.mode = TRAFFIC_POOL;
-    wait_cycles(500);
     u_samples.mode = TRAFFIC_OFF;
     quiesce();
     reset_release_edges(functional_edges);
-
+    @(negedge clk);
     scan_mode = 1;
     reset_release_edges(scan_edges);
     wait_cycles(10);
+    @(negedge clk);
     scan_mode = 0;
-    $display("scan_reset: lane 0 ready %0d edges after the release of rst_n, %0d with scan_mode high",
+    $display("scan_mode: lane 0 ready %0d edges after the release of rst_n, %0d with scan_mode high",
              functional_edges, scan_edges);
     if (functional_edges != scan_edges + 2)
       bench_fail($sformatf("scan_mode: the release of rst_n reached lane 0 after %0d edges, not %0d",
                            scan_edges, functional_edges - 2));
+  endtask
+
+  // R35: rst_n held for exactly four clk cycles, the least that the
+  // interface allows, while samples, fills, write-backs, a sweep and hot
+  // reports are all in flight. It falls and rises at the same point of a
+  // cycle, before the falling edge at which the bench samples the ports.
+  task automatic four_cycle_reset();
+    int unsigned pool_lines[$];
+    real phase = $urandom_range(40, 10) / 100.0;
+    int unsigned outstanding;
+
+    // six lines for each of two sets in every slice, so that misses go on
+    for (int tag = 'h3A0; tag < 'h3A6; tag++)
+      for (int i = 0; i < 16; i++)
+        pool_lines.push_back((tag << 9) + i);
+    u_samples.pool = pool_lines;
+    u_samples.valid_percent = 100;
     u_samples.mode = TRAFFIC_POOL;
+    u_dram.latency_min = 40;
+    u_dram.latency_max = 200;
+    u_dram.wb_ready_percent = 60;
+    u_dram.response_percent = 80;
+    hot_ready_percent = 50;
+    reg_write(THRESHOLD, 32'h0040);
     wait_cycles(1000);
+    sweep_begin('h3A0 << 9, 16, 0, 0);
+    wait_cycles(200);
+
+    @(posedge clk);
+    #(period_ns * phase);
+    outstanding = u_dram.outstanding();
+    rst_n = 0;
+    repeat (4) @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1;
+    core_reset_released();
+    @(negedge clk);
+    if (sample_valid !== 4'hF)
+      bench_fail($sformatf("R35: lanes %b offer no sample in the first cycle after the release", sample_valid));
+    $display("R35: rst_n low for four cycles with %0d fills outstanding", outstanding);
+    if (outstanding == 0)
+      bench_fail("R35: no fill was outstanding at the reset; the case was not reached");
+
+    wait_cycles(1500);
+    check_reset_values("R35: registers after a four-cycle rst_n");
+    sweep('h3A1 << 9, 16, 1, 0, 0);
+    wait_cycles(500);
   endtask
 
   // R16: apb_rst_n alone leaves registers, sweep and traffic alone
@@ -1404,67 +1529,91 @@ module counter_engine_tb;
              apb_random_accesses, apb_range_writes);
   endtask
 
-  // Every set and way of one slice
+  // Every set and way of every slice
   localparam int unsigned EVERY_WAY_SLICE = 5;
+  localparam int unsigned NO_LINE = 32'hFFFF_FFFF;
 
-  function automatic void lru_touch(int unsigned set, int unsigned way);
-    lru_pair[set] = (way < 2);
-    lru_way[set][way / 2] = !way[0];
+  function automatic void lru_touch(int unsigned slice, int unsigned set, int unsigned way);
+    lru_pair[slice][set] = (way < 2);
+    lru_way[slice][set][way / 2] = !way[0];
   endfunction
 
-  function automatic int unsigned lru_victim(int unsigned set);
+  function automatic int unsigned lru_victim(int unsigned slice, int unsigned set);
     for (int way = 0; way < 4; way++)
-      if (!way_valid[set][way])
+      if (!way_valid[slice][set][way])
         return way;
-    return 2 * lru_pair[set] + lru_way[set][lru_pair[set]];
+    return 2 * lru_pair[slice][set] + lru_way[slice][set][lru_pair[slice][set]];
   endfunction
 
-  function automatic int way_of(int unsigned set, int unsigned line);
+  function automatic int way_of(int unsigned line);
+    int unsigned slice = slice_of(line);
+    int unsigned set = set_of(line);
     for (int way = 0; way < 4; way++)
-      if (way_valid[set][way] && way_line[set][way] == line)
+      if (way_valid[slice][set][way] && way_line[slice][set][way] == line)
         return way;
     return -1;
   endfunction
 
-  function automatic void clear_ways();
-    for (int set = 0; set < 64; set++) begin
-      for (int way = 0; way < 4; way++) begin
-        way_valid[set][way] = 0;
-        way_dirty[set][way] = 0;
-      end
-      victim_log[set].delete();
-      victim_expected[set].delete();
-    end
+  // the line that the next miss in the set evicts, or NO_LINE
+  function automatic int unsigned victim_of(int unsigned slice, int unsigned set);
+    int unsigned way = lru_victim(slice, set);
+    return way_valid[slice][set][way] ? way_line[slice][set][way] : NO_LINE;
   endfunction
 
-  // Hits and misses of one set go on one lane in order, and a batch holds
-  // all its hits of a set before its misses: a slice serves requests in order,
-  // but a miss changes the set only when its fill installs.
-  function automatic void way_hit(int unsigned line, int unsigned index);
+  function automatic void clear_ways();
+    for (int slice = 0; slice < slice_count; slice++)
+      for (int set = 0; set < set_count; set++) begin
+        for (int way = 0; way < 4; way++) begin
+          way_valid[slice][set][way] = 0;
+          way_dirty[slice][set][way] = 0;
+        end
+        victim_log[slice][set].delete();
+        victim_expected[slice][set].delete();
+      end
+  endfunction
+
+  // Hits and misses of one set go on one lane in order (set % 4 unless a lane
+  // is given), and a batch holds all its hits of a set before its misses: a
+  // slice serves requests in order, but a miss changes the set only when its
+  // fill installs.
+  function automatic void way_hit(int unsigned line, int unsigned index, int lane = -1);
+    int unsigned slice = slice_of(line);
     int unsigned set = set_of(line);
-    int way = way_of(set, line);
+    int way = way_of(line);
     if (way < 0) begin
-      bench_fail($sformatf("every_way: line 0x%06h is not cached in the set model", line));
+      bench_fail($sformatf("line 0x%06h is not cached in the set model", line));
       return;
     end
-    way_dirty[set][way] = 1;
-    lru_touch(set, way);
-    u_samples.push(set % 4, line * 32 + index, index[0]);
+    way_dirty[slice][set][way] = 1;
+    lru_touch(slice, set, way);
+    u_samples.push((lane < 0) ? set % 4 : lane, line * 32 + index, index[0]);
   endfunction
 
-  function automatic void way_miss(int unsigned line, int unsigned index);
+  function automatic void way_miss(int unsigned line, int unsigned index, int lane = -1);
+    int unsigned slice = slice_of(line);
     int unsigned set = set_of(line);
-    int unsigned way = lru_victim(set);
-    if (way_valid[set][way]) begin
-      evicted_lines.push_back(way_line[set][way]);
-      if (way_dirty[set][way])
-        victim_expected[set].push_back(way_line[set][way]);
+    int unsigned way = lru_victim(slice, set);
+    if (way_valid[slice][set][way]) begin
+      evicted_lines.push_back(way_line[slice][set][way]);
+      if (way_dirty[slice][set][way])
+        victim_expected[slice][set].push_back(way_line[slice][set][way]);
     end
-    way_line[set][way] = line;
-    way_valid[set][way] = 1;
-    way_dirty[set][way] = 1;
-    lru_touch(set, way);
-    u_samples.push(set % 4, line * 32 + index, index[1]);
+    way_line[slice][set][way] = line;
+    way_valid[slice][set][way] = 1;
+    way_dirty[slice][set][way] = 1;
+    lru_touch(slice, set, way);
+    u_samples.push((lane < 0) ? set % 4 : lane, line * 32 + index, index[1]);
+  endfunction
+
+  // a line that is cached already, dirty and the most recent of its set
+  function automatic void way_resident(int unsigned line);
+    int unsigned slice = slice_of(line);
+    int unsigned set = set_of(line);
+    int unsigned way = lru_victim(slice, set);
+    way_line[slice][set][way] = line;
+    way_valid[slice][set][way] = 1;
+    way_dirty[slice][set][way] = 1;
+    lru_touch(slice, set, way);
   endfunction
 
   function automatic string line_list(int unsigned lines[$]);
@@ -1474,24 +1623,25 @@ module counter_engine_tb;
     return (lines.size() == 0) ? " none" : text;
   endfunction
 
-  // every victim of the batch, in order, is the one the pseudo-LRU model predicts
+  // every victim since the last check, in order, is the one the pseudo-LRU model predicts
   function automatic void check_victims(string step);
     int bad = 0;
-    for (int set = 0; set < 64; set++) begin
-      bit same = victim_log[set].size() == victim_expected[set].size();
-      foreach (victim_log[set][i])
-        if (same && victim_log[set][i] != victim_expected[set][i])
-          same = 0;
-      if (!same) begin
-        bad++;
-        if (bad <= 4)
-          bench_fail($sformatf("every_way %s: set %0d of slice %0d wrote back%s, expected%s",
-                               step, set, watch_slice, line_list(victim_log[set]), line_list(victim_expected[set])));
+    for (int slice = 0; slice < slice_count; slice++)
+      for (int set = 0; set < set_count; set++) begin
+        bit same = victim_log[slice][set].size() == victim_expected[slice][set].size();
+        for (int i = 0; same && i < victim_log[slice][set].size(); i++)
+          if (victim_log[slice][set][i] != victim_expected[slice][set][i])
+            same = 0;
+        if (!same) begin
+          bad++;
+          if (bad <= 4)
+            bench_fail($sformatf("%s: set %0d of slice %0d wrote back%s, expected%s", step, set, slice,
+                                 line_list(victim_log[slice][set]), line_list(victim_expected[slice][set])));
+        end
+        victims_checked += victim_expected[slice][set].size();
+        victim_log[slice][set].delete();
+        victim_expected[slice][set].delete();
       end
-      victims_checked += victim_expected[set].size();
-      victim_log[set].delete();
-      victim_expected[set].delete();
-    end
   endfunction
 
   task automatic drain(int unsigned quiet = 80);
@@ -1499,53 +1649,86 @@ module counter_engine_tb;
     while ((!u_samples.idle() || u_dram.outstanding() != 0 || cycle - last_activity < quiet) && cycle - start < 40000)
       @(posedge clk);
     if (cycle - start >= 40000)
-      bench_fail($sformatf("every_way: engine not idle after 40000 cycles, %0d samples queued, %0d fills outstanding",
+      bench_fail($sformatf("engine not idle after 40000 cycles, %0d samples queued, %0d fills outstanding",
                            u_samples.queued(), u_dram.outstanding()));
   endtask
 
+  // write-backs are taken again, but at most one in every 8 to 16 cycles
+  task automatic release_writebacks();
+    u_dram.wb_gap_min = 8;
+    u_dram.wb_gap_max = 16;
+    u_dram.wb_hold = 0;
+    drain();
+    u_dram.wb_gap_min = 0;
+    u_dram.wb_gap_max = 0;
+  endtask
+
+  // Every line evicted since the last call must be exact in DRAM. Lines
+  // that are still cached are left out of the final snapshot, which would
+  // hide a lost write-back, and sweeping them would take too long.
+  task automatic check_evicted(string step);
+    int bad = 0;
+    int unsigned checked = 0;
+    quiesce();
+    foreach (evicted_lines[i])
+      if (way_of(evicted_lines[i]) < 0) begin
+        bad += check_dram(evicted_lines[i], $sformatf("every_way %s: DRAM of an evicted line", step));
+        checked++;
+      end
+    $display("every_way %s: %0d victims in order so far, %0d evicted lines exact in DRAM, %0d bad",
+             step, victims_checked, checked, bad);
+    foreach (evicted_lines[i])
+      model.touched.delete(evicted_lines[i]);
+    evicted_lines.delete();
+    for (int slice = 0; slice < slice_count; slice++)
+      for (int set = 0; set < set_count; set++)
+        for (int way = 0; way < 4; way++)
+          if (way_valid[slice][set][way])
+            model.touched.delete(way_line[slice][set][way]);
+  endtask
+
   task automatic test_every_way();
-    int unsigned slice = EVERY_WAY_SLICE;
     // tags of A and B, and of C and D, differ only in bit 9 (line bit 18)
     int unsigned tag_a = 'h480, tag_b = 'h680, tag_c = 'h97C, tag_d = 'hB7C, tag_e = 'hE6B;
     int unsigned touch [4][3] = '{'{0, 2, 0}, '{3, 1, 0}, '{0, 1, 3}, '{2, 0, 0}};
     int unsigned touches [4] = '{2, 2, 3, 2};
-    int unsigned next_tag [64];
-    int unsigned dirty_lines[$];
-    bit resampled [10];
-    int unsigned exercised = 0;
-    int bad = 0;
+    int unsigned next_tag [8][64];
 
-    watch_slice = slice;
     clear_ways();
+    for (int lane = 0; lane < 4; lane++)
+      way_resident(line_of(lane, 63, 'hFFF));
     victim_log_on = 1;
     u_dram.latency_min = 10;
     u_dram.latency_max = 30;
 
     // installs only: A0 to A3 fill ways 0 to 3, B0 to B3 evict each of them dirty
-    for (int set = 0; set < 64; set++)
-      for (int i = 0; i < 8; i++)
-        way_miss(line_of(slice, set, ((i < 4) ? tag_a : tag_b) + i % 4), (set + i) % 32);
+    for (int i = 0; i < 8; i++)
+      for (int set = 0; set < set_count; set++)
+        for (int slice = 0; slice < slice_count; slice++)
+          way_miss(line_of(slice, set, ((i < 4) ? tag_a : tag_b) + i % 4), (set + i) % 32);
     drain();
-    check_victims("installs");
+    check_victims("every_way installs");
 
     // pseudo-LRU: a way touched and then one of the other pair leaves its partner as victim
     // The C line that lands in way (set / 4) % 4 takes tag_c, so that one
     // sweep of that tag's 512 lines cleans exactly one way of every set.
-    for (int set = 0; set < 64; set++)
-      next_tag[set] = 1;
+    for (int slice = 0; slice < slice_count; slice++)
+      for (int set = 0; set < set_count; set++)
+        next_tag[slice][set] = 1;
     for (int step = 0; step < 4; step++) begin
-      for (int set = 0; set < 64; set++) begin
-        int unsigned tag = tag_c;
-        for (int i = 0; i < touches[step]; i++)
-          way_hit(way_line[set][touch[step][i]], (set + 3 * i) % 32);
-        if (lru_victim(set) != (set / 4) % 4) begin
-          tag = tag_c + next_tag[set];
-          next_tag[set]++;
+      for (int set = 0; set < set_count; set++)
+        for (int slice = 0; slice < slice_count; slice++) begin
+          int unsigned tag = tag_c;
+          for (int i = 0; i < touches[step]; i++)
+            way_hit(way_line[slice][set][touch[step][i]], (set + 3 * i) % 32);
+          if (lru_victim(slice, set) != (set / 4) % 4) begin
+            tag = tag_c + next_tag[slice][set];
+            next_tag[slice][set]++;
+          end
+          way_miss(line_of(slice, set, tag), (set + step) % 32);
         end
-        way_miss(line_of(slice, set, tag), (set + step) % 32);
-      end
       drain();
-      check_victims($sformatf("pseudo-LRU step %0d", step));
+      check_victims($sformatf("every_way pseudo-LRU step %0d", step));
     end
 
     // A snapshot sweep leaves one way of every set clean. In sets with bit 1
@@ -1560,85 +1743,145 @@ module counter_engine_tb;
     victim_log_on = 1;
     u_dram.latency_min = 10;
     u_dram.latency_max = 30;
-    for (int set = 0; set < 64; set++) begin
-      int clean = way_of(set, line_of(slice, set, tag_c));
-      if (clean != (set / 4) % 4)
-        bench_fail($sformatf("every_way: set %0d holds its swept line in way %0d", set, clean));
-      way_dirty[set][clean] = 0;
-      if ((set & 2) == 0)
-        way_hit(line_of(slice, set, tag_c), set % 32);
-      for (int i = 0; i < 4; i++)
-        way_miss(line_of(slice, set, tag_d + i), (set + 5 * i) % 32);
-    end
+    for (int set = 0; set < set_count; set++)
+      for (int slice = 0; slice < slice_count; slice++) begin
+        int clean = way_of(line_of(slice, set, tag_c));
+        if (clean != (set / 4) % 4) begin
+          bench_fail($sformatf("every_way: set %0d of slice %0d holds its swept line in way %0d", set, slice, clean));
+          continue;
+        end
+        way_dirty[slice][set][clean] = 0;
+        if ((set & 2) == 0)
+          way_hit(line_of(slice, set, tag_c), set % 32);
+        for (int i = 0; i < 4; i++)
+          way_miss(line_of(slice, set, tag_d + i), (set + 5 * i) % 32);
+      end
     drain();
-    check_victims("after a snapshot");
+    check_victims("every_way after a snapshot");
+    check_evicted("sets and ways");
 
-    // every evicted line is in DRAM, exact
-    quiesce();
-    $display("every_way: sets and ways done at cycle %0d", cycle);
-    foreach (evicted_lines[i])
-      bad += check_dram(evicted_lines[i], "every_way: DRAM of an evicted line");
-    $display("every_way: %0d victims in order, %0d evicted lines exact in DRAM, %0d bad", victims_checked,
-             evicted_lines.size(), bad);
-    foreach (evicted_lines[i])
-      model.touched.delete(evicted_lines[i]);
-
-    $display("every_way: write-backs held from cycle %0d", cycle);
-
-    // With wb_ready low, ten misses evict dirty D lines (line bit 18 set).
-    // Their fill requests leave before any record is in the top, whose hold
-    // would stop them. The D lines are then sampled again, the last evicted
-    // first, and ten misses leave two merge entries free for them.
+    writeback_buffer_match();
+    column_grant_order();
+    check_evicted("write-back order");
     victim_log_on = 0;
+
+    saturate_at_install(EVERY_WAY_SLICE, tag_e);
+    fill_merge_entries(EVERY_WAY_SLICE, tag_e);
+  endtask
+
+  // A miss that finds its own line in the slice's write-back buffer waits
+  // for the record, and one whose line differs from a held line only in line
+  // bit 18 (bit 15 of the slice's local line) does not. With wb_ready low,
+  // nine records fill the path of slice 0 to wb_*: seven in the top and two
+  // in the buffer. The slice's output register holds a record only in the
+  // cycle in which the top takes it. Every sample goes on lane 0, so the
+  // slice installs in the order they are sent.
+  task automatic writeback_buffer_match();
+    int unsigned tag_fresh = 'h3A6, tag_y = 'h1A5, tag_late = 'h6D3;
+    int unsigned held[$], twins[$];
+    int unsigned held_sets [2] = '{19, 29};
+    int unsigned late_sets [9] = '{20, 21, 22, 23, 24, 25, 26, 19, 29};
+
     order_watch = 1;
     watch_fill_cycle.delete();
     watch_wb_cycle.delete();
+
+    // nine misses evict dirty D lines (line bit 18 set), and the eighth and
+    // ninth victims are sampled again while their records are in the buffer
+    $display("every_way: lines held on the write-back path from cycle %0d", cycle);
     u_dram.wb_hold = 1;
-    for (int set = 0; set < 10; set++) begin
-      dirty_lines.push_back(way_line[set][lru_victim(set)]);
-      u_samples.push(set % 4, line_of(slice, set, tag_e) * 32 + set, 0);
+    for (int set = 0; set < 9; set++) begin
+      if (set >= 7)
+        held.push_back(victim_of(0, set));
+      way_miss(line_of(0, set, tag_fresh), set, 0);
     end
     wait_cycles(400);
-    for (int i = 0; i < 10; i++) begin
-      int last = -1;
-      longint unsigned latest = 0;
-      for (int set = 0; set < 10; set++) begin
-        int unsigned line = line_of(slice, set, tag_e);
-        if (!resampled[set] && (last < 0 || (watch_fill_cycle.exists(line) && watch_fill_cycle[line] > latest))) begin
-          last = set;
-          latest = watch_fill_cycle.exists(line) ? watch_fill_cycle[line] : 0;
-        end
-      end
-      resampled[last] = 1;
-      u_samples.push(0, dirty_lines[last] * 32 + i, 1);
+    foreach (held[i])
+      way_miss(held[i], i, 0);
+    wait_cycles(200);
+    release_writebacks();
+    check_victims("every_way: victims under wb_ready low");
+    foreach (held[i])
+      if (!watch_fill_cycle.exists(held[i]))
+        bench_fail($sformatf("every_way: line 0x%06h was not fetched again after its eviction; the case was not reached", held[i]));
+      else if (!watch_wb_cycle.exists(held[i]) || watch_wb_cycle[held[i]] >= watch_fill_cycle[held[i]])
+        bench_fail($sformatf("every_way: fill request for line 0x%06h at cycle %0d, before the write-back of its eviction (%s)",
+                             held[i], watch_fill_cycle[held[i]],
+                             watch_wb_cycle.exists(held[i]) ? $sformatf("cycle %0d", watch_wb_cycle[held[i]]) : "none"));
+
+    // lines with line bit 18 clear are made dirty and the victims of their sets
+    held.delete();
+    foreach (held_sets[i]) begin
+      held.push_back(line_of(0, held_sets[i], tag_y));
+      twins.push_back(line_of(0, held_sets[i], tag_y | 'h200));
+      way_miss(held[i], 2, 0);
     end
-    wait_cycles(300);
-    u_dram.wb_hold = 0;
     drain();
-    order_watch = 0;
-    foreach (dirty_lines[i]) begin
-      int unsigned line = dirty_lines[i];
-      if (watch_fill_cycle.exists(line)) begin
-        exercised++;
-        if (!watch_wb_cycle.exists(line) || watch_wb_cycle[line] >= watch_fill_cycle[line])
-          bench_fail($sformatf("every_way: fill request for line 0x%06h at cycle %0d, before its victim write-back (%s)",
-                               line, watch_fill_cycle[line],
-                               watch_wb_cycle.exists(line) ? $sformatf("cycle %0d", watch_wb_cycle[line]) : "none"));
-      end
+    foreach (held_sets[i]) begin
+      int way = way_of(held[i]);
+      for (int other = 1; other < 4; other++)
+        way_hit(way_line[0][held_sets[i]][way ^ other], 2 + other, 0);
     end
-    $display("every_way: %0d of %0d lines evicted under wb_ready low were fetched again", exercised, dirty_lines.size());
-    if (exercised < 4)
-      bench_fail("every_way: fewer than 4 evicted lines were fetched again under wb_ready low; the case was not reached");
+    drain();
 
-    // the D and E lines stay cached and unchecked
-    for (int set = 0; set < 64; set++)
-      for (int i = 0; i < 4; i++)
-        model.touched.delete(line_of(slice, set, tag_d + i));
-    for (int set = 0; set < 10; set++)
-      model.touched.delete(line_of(slice, set, tag_e));
+    // With wb_ready low they are the last two of nine victims, and then
+    // their twins with line bit 18 set miss. A twin's fill request waits only
+    // for the seven records in the top, so it leaves before the record of the
+    // line that it differs from.
+    foreach (held[i])
+      if (victim_of(0, held_sets[i]) != held[i])
+        bench_fail($sformatf("every_way: the set model does not evict line 0x%06h", held[i]));
+    u_dram.wb_hold = 1;
+    foreach (late_sets[i])
+      way_miss(line_of(0, late_sets[i], tag_late), late_sets[i], 0);
+    wait_cycles(400);
+    foreach (twins[i])
+      way_miss(twins[i], 6 + i, 0);
+    wait_cycles(200);
+    release_writebacks();
+    check_victims("every_way: victims under wb_ready low, second round");
+    order_watch = 0;
+    foreach (twins[i])
+      if (!watch_fill_cycle.exists(twins[i]) || !watch_wb_cycle.exists(held[i]))
+        bench_fail($sformatf("every_way: no fill request for line 0x%06h or no write-back of line 0x%06h; the case was not reached",
+                             twins[i], held[i]));
+      else if (watch_fill_cycle[twins[i]] >= watch_wb_cycle[held[i]])
+        bench_fail($sformatf("every_way: fill request for line 0x%06h at cycle %0d waited for the write-back of line 0x%06h at cycle %0d, which differs in line bit 18",
+                             twins[i], watch_fill_cycle[twins[i]], held[i], watch_wb_cycle[held[i]]));
+  endtask
 
-    saturate_at_install(slice, tag_e);
-    fill_merge_entries(slice, tag_e);
+  // The merge above column c joins slices c and c + 4 round-robin. While
+  // both slices evict dirty lines faster than DRAM takes write-backs, their
+  // records must leave alternately. The first eight records and the last
+  // eight are left out: they passed the merge while wb_ready was low, or
+  // after one slice had run dry.
+  task automatic column_grant_order();
+    for (int column = 0; column < 4; column++) begin
+      int unsigned repeats = 0;
+      string order = "";
+      $display("every_way: grant order of column %0d from cycle %0d", column, cycle);
+      grant_log.delete();
+      grant_log_on = 1;
+      u_dram.wb_hold = 1;
+      for (int i = 0; i < 16; i++)
+        for (int row = 0; row < 2; row++)
+          way_miss(line_of(column + 4 * row, 40 + i, 'hC30 + column), i);
+      wait_cycles(300);
+      release_writebacks();
+      grant_log_on = 0;
+      check_victims($sformatf("every_way: victims of column %0d", column));
+      foreach (grant_log[i]) begin
+        order = {order, $sformatf(" %0d", grant_log[i])};
+        if (i > 8 && i + 8 < grant_log.size() && grant_log[i] == grant_log[i - 1])
+          repeats++;
+      end
+      $display("every_way: slices of column %0d in write-back order:%s", column, order);
+      if (grant_log.size() != 32)
+        bench_fail($sformatf("every_way: column %0d wrote back %0d lines, expected 32", column, grant_log.size()));
+      if (repeats != 0)
+        bench_fail($sformatf("every_way: the merge of column %0d gave one slice two turns in a row %0d times while both had records:%s",
+                             column, repeats, order));
+    end
   endtask
 
   // Counters near 65,535 in DRAM take more samples than their headroom while
@@ -1759,7 +2002,6 @@ module counter_engine_tb;
       "random": test_random();
       "workload": test_workload();
       "every_way": test_every_way();
-      "scan_reset": test_scan_reset();
       default: bench_fail($sformatf("no test named %s", test_name));
     endcase
     final_check();

@@ -28,6 +28,9 @@ module dram_model (
   bit fill_hold = 0;
   bit response_hold = 0;
   bit wb_hold = 0;
+  // after each write-back, wb_ready stays low for a number of cycles in this range
+  int unsigned wb_gap_min = 0;
+  int unsigned wb_gap_max = 0;
 
   bit [511:0] memory [int unsigned];
 
@@ -36,6 +39,7 @@ module dram_model (
   bit [511:0] request_data[$];
   longint unsigned request_due[$];
   int unsigned wb_queued = 0;
+  int unsigned wb_gap = 0;
   longint unsigned cycle = 0;
 
   longint unsigned requests = 0;
@@ -129,6 +133,10 @@ module dram_model (
     end
     if (wb_queued > 0 && chance(wb_retire_percent))
       wb_queued--;
+    if (wb_taken && wb_gap_max != 0)
+      wb_gap = $urandom_range(wb_gap_max, wb_gap_min);
+    else if (wb_gap > 0)
+      wb_gap--;
 
     // rst_n also clears the queues toward the engine
     if (!rst_n) begin
@@ -148,7 +156,7 @@ module dram_model (
       end
     end
     fill_req_ready <= !fill_hold && request_line.size() < fill_depth && chance(fill_ready_percent);
-    wb_ready <= !wb_hold && wb_queued < wb_depth && chance(wb_ready_percent);
+    wb_ready <= !wb_hold && wb_gap == 0 && wb_queued < wb_depth && chance(wb_ready_percent);
   end
 
 endmodule

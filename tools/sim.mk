@@ -9,19 +9,18 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS := 1.0
 BENCH_FILELISTS := rtl/top.f rtl/models.f tb/bench.f
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Verilator takes both flops of reset_sync to their new values at one edge
+# with the kit's table-based cell models, so its runs use the bench's own.
+BENCH_VERILATOR_CELLS := tb/kit_cells.v
 BENCH_SOURCES = $(shell cat $(BENCH_FILELISTS) 2>/dev/null | sed -e 's@#.*@@' -e 's@//.*@@' -e '/^[+-]/d')
 
 # The runs of the design file's bench, named as sign-off names them: the
 # plusargs joined by commas, less the +period_ns that is added to each.
 bench_comma := ,
-BENCH_RUNS := test=basic,seed=1 test=tag_word,seed=2 test=sweep,seed=3 test=hot_hold,seed=4 \
-  test=one_page,seed=5 test=dram_stall,seed=6 test=reset_core,seed=7 test=reset_apb,seed=8 \
-  test=random,seed=9 test=random,seed=10 test=workload,seed=11 test=every_way,seed=12
-
-# Runs for Poppy alone. Verilator lets both flops of reset_sync take their new
-# values on the first edge after the release, so the scan-mode bypass cannot
-# be seen there, and sign-off, which runs Verilator, leaves this run out.
-POPPY_ONLY_RUNS := test=scan_reset,seed=13
+BENCH_RUNS := test=basic,seed=1 test=tag_word,seed=2,fakeram7_64x28_upset=44 test=sweep,seed=3 \
+  test=hot_hold,seed=4 test=one_page,seed=5 test=dram_stall,seed=6 test=reset_core,seed=7 \
+  test=reset_apb,seed=8 test=random,seed=9 test=random,seed=10 test=workload,seed=11 \
+  test=every_way,seed=12
 
 bench_plusargs = +$(subst $(bench_comma), +,$(1))
 bench_seed = $(or $(patsubst seed=%,%,$(filter seed=%,$(subst $(bench_comma), ,$(1)))),1)
@@ -45,7 +44,7 @@ bench_verdict = ! grep -q '^BENCH FAIL' $(1) && [ "$$(grep -v '^- ' $(1) | tail 
 bench: $(BENCH_SOURCES) $(BENCH_CELLS)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@failed=0; : > $(BENCH_DIR)/poppy/summary.txt; \
-	$(foreach run,$(BENCH_RUNS) $(POPPY_ONLY_RUNS), \
+	$(foreach run,$(BENCH_RUNS), \
 	  log=$(BENCH_DIR)/poppy/$(run).log; \
 	  start=$$(date +%s%N); \
 	  status=0; \
@@ -59,9 +58,9 @@ bench: $(BENCH_SOURCES) $(BENCH_CELLS)
 	) \
 	exit $$failed
 
-$(VERILATOR_BIN): $(BENCH_SOURCES) $(BENCH_CELLS)
+$(VERILATOR_BIN): $(BENCH_SOURCES) $(BENCH_VERILATOR_CELLS)
 	@mkdir -p $(BENCH_DIR)/verilator
-	$(VERILATOR) $(VERILATOR_OPTIONS) --top $(BENCH_TOP) $(addprefix -f ,$(BENCH_FILELISTS)) $(BENCH_CELLS) \
+	$(VERILATOR) $(VERILATOR_OPTIONS) --top $(BENCH_TOP) $(addprefix -f ,$(BENCH_FILELISTS)) $(BENCH_VERILATOR_CELLS) \
 	  -Mdir $(BENCH_DIR)/verilator/obj > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
 

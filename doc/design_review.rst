@@ -347,7 +347,8 @@ fault.
      - moderate
      - The interface requires ``rst_n`` low for at least four ``clk``
        cycles.
-     - not tested: every bench reset lasts 150 cycles or more
+     - bench run ``reset_core``: ``rst_n`` low for exactly four edges in
+       mid-traffic, with a sample on every lane in the first cycle after
    * - R36
      - The band register samples the synchroniser's asynchronous
        assertion. Falling less than about 280 ps before an edge, the reset

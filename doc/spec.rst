@@ -290,14 +290,23 @@ its kind, sets the partial count of the counter to the amount (the others to
 Tags, dirty bits and pseudo-LRU
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two 64x28 tag SRAMs hold ways 0-1 and 2-3, 14 bits a way: valid, 12-bit tag,
-and even parity over valid and tag. They are written only by an install and by
-the clear after reset. Dirty bits (64 x 4) and pseudo-LRU state (64 x 3) are
-flops, so two requests never write back stale words of one tag entry.
+Two 64x28 tag SRAMs hold ways 0-1 and 2-3, 14 bits a way, the lower way in
+bits [13:0] and the upper in [27:14]. A way's entry holds the tag in bits
+[11:0], the valid bit in bit 12 and in bit 13 the parity bit, which makes the
+14 bits even. The SRAMs are written only by an install and by the clear after
+reset. Dirty bits (64 x 4) and pseudo-LRU state (64 x 3) are flops, so two
+requests never write back stale words of one tag entry.
 
-A tag word with bad parity, read by a lookup or by an install's victim
-read, is counted as valid with the tag that it holds, and ``tag_error``
-pulses; the top keeps a sticky bit per slice.
+The pseudo-LRU state of a set points at its least recently used way. Bit 0
+picks the pair (0 for ways 0-1, 1 for ways 2-3), bit 1 the way within pair
+0-1 and bit 2 the way within pair 2-3. A hit or an install of way w points
+bit 0 at the other pair and the pair's own bit at the other way of the pair.
+After a reset all three bits are 0. An install's victim is the lowest
+invalid way, or else the way that the state points at.
+
+A tag entry with bad parity, read by a lookup or by an install's victim
+read, is used as it reads, with its valid bit and tag as stored, and
+``tag_error`` pulses; the top keeps a sticky bit per slice.
 
 The slice registers ``rst_n`` once more before use. After the reset the
 slice writes zero words into all 64 sets of both tag SRAMs, one set per cycle, then returns its eight request credits, one per

@@ -1,5 +1,5 @@
-Run 22: the top's grid and bumps on the slices' centre lines
-============================================================
+Top: grid and bumps on the slices' centre lines
+===============================================
 
 Sign-off run 20 failed the top's static drop of VDD: 2.34% (16.4 mV) at
 slice 6, against the 2% that the specification gives the top's grid. VSS

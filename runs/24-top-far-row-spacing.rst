@@ -1,5 +1,5 @@
-Run 24: twice the spacing for the far row's inputs (stopped)
-============================================================
+Top: twice the spacing for the far row's inputs, stopped
+========================================================
 
 Sign-off run 20 left 80 pins over the slew limit at SS (51 at TT, 35 at FF)
 on the routed top of run 19. Most are far-slice inputs behind their

@@ -244,10 +244,40 @@ SRAMs add 5,793.5 um2.
      - 5% of the die over, none after detailed routing
      - 0
      - 12,354
+   * - 22
+     - 6e2719d
+     - top
+     - run 19's routing with the grid rebuilt; sign-off drop only (VDD 1.10%, VSS 1.04%)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,354
+   * - 23
+     - 6c35151
+     - slice
+     - whole sign-off, ``SIGNOFF PASS`` (28 checks)
+     - +35.6
+     - 0
+     - +19.7
+     - 0
+     - 0
+     - 5,320
+   * - 24
+     - d913ec7
+     - top
+     - detailed route, stopped (3,228 shorts)
+     - not timed
+     - not timed
+     - not timed
+     - 0 with the rule after global routing
+     - 9,857
+     - not read
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
-figures are those of run 17 for the slice and run 20 for the top.
+figures are those of run 23 for the slice and run 20 for the top.
 
 Records
 -------
@@ -272,4 +302,7 @@ Records
 - *Top: far-row buffers and closed margins* (run 19)
 - *Top: second whole sign-off* (run 20)
 - *Top: far-row nets held through the routed repair* (run 21)
+- *Top: grid and bumps on the slices' centre lines* (run 22)
+- *Slice: port budgets from flat timing, and spare cells* (run 23)
+- *Top: twice the spacing for the far row's inputs, stopped* (run 24)
 - *RTL freeze and the die outline*

@@ -10,6 +10,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^\\?spare_")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 TOKEN = re.compile(r"\\\S+|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\s*\d+\s*\])?|[{},]")
 
@@ -350,7 +351,8 @@ def trace(module_name, modules, cache):
             "clock": sorted(str(c) for c in clocks)[0] if clocks else None,
             "end": end, "head": head, "tail": tail, "blocks": blocks,
         }
-    flops = [name for master, name, _ in module.instances if SCAN_FLOP.match(master)]
+    # The late change's spare flops stand off every chain, with SE and SI tied.
+    flops = [name for master, name, _ in module.instances if SCAN_FLOP.match(master) and not SPARE.match(name)]
     stray = [name for name in flops if name not in on_chain]
     if stray:
         problems.append("%d scan flops of %s on no chain, such as %s" % (len(stray), module_name, stray[0]))

@@ -173,12 +173,15 @@ Each budget holds the worst instance of both rows with 30 ps on setup and
 extraction (on the layout of run 19 it gave the top +1.6 ps of setup at SS
 against the flow's +7.8 ps) and small changes in the top's repair. A new
 layout of the top is measured again with ``make port-budgets`` before the
-budgets are trusted.
+budgets are trusted. On the routed top of run 25, made with these budgets
+in the slice, every interface stays within its budget. The closest is the
+near row's fill data at 751.2 ps against 760 ps at SS, and the fill data's
+input minimum at FF is 43.6 ps against 35 ps.
 
 On top of that we keep a clock-change allowance. Run 19 clocks the top's
 flops 35.4 ps later than the slices' flops at SS (39.7 ps by ``make
 checks``, which takes the slices' insertion from the slice alone) and 9.6 ps
-later at FF, and the top's tree is being rebuilt to balance them. Once the
+later at FF, and the top's tree is to be rebuilt to balance them. Once the
 top is clocked earlier against the slices, its data reaches slice inputs
 earlier and it needs slice outputs earlier. We therefore take 40 ps at SS
 and 10 ps at FF off every input minimum and add 40 ps to every output

@@ -91,7 +91,11 @@ def main():
     if errors:
         print(f"{errors} errors; no GDS written")
         return 1
-    merged.write(args.out)
+    # No dates in the header, so that the same DEF always gives the same bytes
+    # and a sign-off report that names this file stays valid after a rebuild.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"wrote {args.out}: {sum(1 for _ in merged.each_cell())} cells")
     return 0
 

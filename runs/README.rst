@@ -274,6 +274,16 @@ SRAMs add 5,793.5 um2.
      - 0 with the rule after global routing
      - 9,857
      - not read
+   * - 25
+     - a737f34
+     - top
+     - routed, filled, GDS; sign-off timing, electrical, clock and drop groups (129 slew misses at SS)
+     - +15.9
+     - 0
+     - +15.0
+     - 0 after detailed routing
+     - 0
+     - 12,387
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
@@ -305,4 +315,5 @@ Records
 - *Top: grid and bumps on the slices' centre lines* (run 22)
 - *Slice: port budgets from flat timing, and spare cells* (run 23)
 - *Top: twice the spacing for the far row's inputs, stopped* (run 24)
+- *Top: the new grid on the slice of run 23* (run 25)
 - *RTL freeze and the die outline*

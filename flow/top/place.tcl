@@ -41,6 +41,28 @@ fill_strip $block $strip_region $strip_seeds
 # legal, because cells moved between band and strip leave long wires behind.
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports leaves out inputs under case analysis, such as scan_mode, which
+# would then drive 340 um of wire to the band from the pin. They get their
+# buffer at the pin here, so that the strip and channel drivers below take
+# them like any other net from the strip.
+set strip_bottom [[lindex [$strip_region getBoundaries] 0] yMin]
+foreach port [all_inputs -no_clocks] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set loads [[$bterm getNet] getITerms]
+    if {![llength $loads]} {
+        continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set name port_buffer_[regsub -all {\W} [$bterm getName] _]
+    insert_buffer -net [$bterm getName] -buffer_cell BUFx4_ASAP7_75t_R -location [list $pin_x [expr {$strip_bottom / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    puts "Port buffer $name on [$bterm getName]"
+}
 foreach tie_port $tie_ports {
     repair_tie_fanout -separation $tie_separation $tie_port
 }

@@ -49,12 +49,12 @@ set south_pin_pitch 1.44
 # for each rail, in columns on the slices' centre lines, VSS half a pitch
 # north of VDD, and the mesh puts two straps of a net under every bump.
 # The M7 straps come in VDD and VSS pairs, twelve to a slice column, one of
-# them on each slice's centre line. M7 takes at most 0.64 um, and 0.544 um
-# is a width that its width table allows.
+# them on each slice's centre line. At 0.288 um a pair takes 5.3% of the M7
+# tracks over a near slice, which the far row's nets need (run 25).
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 pitch 10.8 offset 1.35}
-set strap_m7 {width 0.544 spacing 0.096 per_column 12}
+set strap_m7 {width 0.288 spacing 0.096 per_column 12}
 set mesh_width 1.6
 set mesh_pitch 10.0
 set bump_pitch 50.0

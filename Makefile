@@ -384,17 +384,22 @@ picture-slice-doc: $(SLICE_DIR)/final.def
 
 # Sign-off of the whole design from the sources: every level to GDS and its
 # views, the sign-off command on the slice and then on the top, which reads
-# the slice's report, and the project's own checks. Each part runs whatever
-# the one before gave, and the target fails if any of them failed. Both
-# sign-offs write their figures to runs/signoff.csv, which is committed
+# the slice's report, and the project's own checks. The slice's sign-off runs
+# beside the top's layout, which needs only the slice's views. Each part runs
+# whatever the one before gave, and the target fails if any of them failed.
+# Both sign-offs write their figures to runs/signoff.csv, which is committed
 # after the run.
 SIGNOFF_THREADS := 6
 .PHONY: signoff
 
 signoff:
 	@failed=0; \
-	$(MAKE) --no-print-directory views bumps-top || failed=1; \
-	$(SIGNOFF) run signoff/counter_slice.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
+	$(MAKE) --no-print-directory slice-views gds-slice || failed=1; \
+	$(SIGNOFF) run signoff/counter_slice.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_slice.log 2>&1 & \
+	slice_signoff=$$!; \
+	$(MAKE) --no-print-directory top-views gds-top bumps-top || failed=1; \
+	wait $$slice_signoff || failed=1; \
+	cat $(BUILD)/signoff_slice.log; \
 	$(SIGNOFF) run signoff/counter_engine.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	[ $$failed -eq 0 ]

@@ -11,6 +11,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
 SPARE = re.compile(r"^\\?spare_")
+LOCKUP_LATCH = re.compile(r"^DLL")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 TOKEN = re.compile(r"\\\S+|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\s*\d+\s*\])?|[{},]")
 
@@ -241,8 +242,9 @@ class Graph:
                 return None
         return None
 
-    def next_stage(self, bit):
-        """Scan ends fed by a bit through buffers and inverters: [(kind, instance, pin, inverted)]."""
+    def next_stage(self, bit, latches):
+        """Scan ends fed by a bit through buffers, inverters and lockup latches: [(kind, instance, pin, inverted)].
+        The latches passed on the way are added to latches."""
         ends = []
         todo = [(bit, 0)]
         seen = set()
@@ -273,6 +275,12 @@ class Graph:
                     output = self.pin(instance, "Y")
                     if output is not None:
                         todo.append((output, inverted))
+                elif pin == "D" and LOCKUP_LATCH.match(master):
+                    # a lockup latch between two clock leaves, open while its clock is low
+                    latches.append(instance)
+                    output = self.pin(instance, "Q")
+                    if output is not None:
+                        todo.append((output, inverted))
                 elif pin == "SI" and SCAN_FLOP.match(master):
                     ends.append(("flop", instance, pin, inverted))
         return ends
@@ -300,7 +308,10 @@ def trace(module_name, modules, cache):
         end = None
         head = tail = None
         while True:
-            ends = graph.next_stage(bit)
+            latches = []
+            ends = graph.next_stage(bit, latches)
+            for latch in latches:
+                clocks.add(graph.clock_root(graph.pin(latch, "CLK")))
             if not ends:
                 problems.append("chain %d stops after %d flops at %s" % (index, length, bit))
                 break

@@ -19,11 +19,13 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/top/strip.tcl
 set strip_region [$block findRegion strip]
 
-# Trees, through the hook where the tree builder takes a limit on skew
+# Trunk and the slices' branches, then the trees below them, through the
+# hook where the tree builder takes a limit on skew
+source flow/top/clock_trunk.tcl
 if {[file exists $::env(FLOW_HOOKS)/top_tree.tcl]} {
     source $::env(FLOW_HOOKS)/top_tree.tcl
 } else {
-    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $clock_tap_nets
 }
 set_propagated_clock [all_clocks]
 
@@ -36,13 +38,23 @@ set_propagated_clock [all_clocks]
 # again before each legalization.
 fill_strip $block $strip_region $strip_seeds
 detailed_placement
-estimate_parasitics -placement
 
-# Repair: slew and load, then setup at SS, then hold at SS and FF
-repair_design -slew_margin $slew_margin
+# Branches evened out on the global route, and the clk scan chains in leaf
+# order
+source flow/top/clock_balance.tcl
+source flow/top/scan_restitch.tcl
 fill_strip $block $strip_region $strip_seeds
 detailed_placement
-estimate_parasitics -placement
+
+# Repair on the global route, on which the branches were balanced: slew and
+# load, then setup at SS, then hold at SS and FF. On the placement's
+# estimate the band's registers read up to 35 ps earlier against the slices
+# than on the global route, and hold repair would have paid for that in
+# cells.
+global_route
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -50,10 +62,11 @@ set_dont_use $hold_delay_cells
 fill_strip $block $strip_region $strip_seeds
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
 # Reports
-estimate_parasitics -placement
-set timing_title "Clock tree timing, SS, propagated clocks, 5% OCV, SRAM derate 10%"
+estimate_parasitics -global_routing
+set timing_title "Clock tree timing, SS, propagated clocks, global route, 5% OCV, SRAM derate 10%"
 set timing_file $out/cts_timing.rpt
 source flow/common/timing_report.tcl
 source flow/common/stage_report.tcl

@@ -80,10 +80,12 @@ set tie_ports {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set tie_separation 0.5
 
 # Scan: chains of each clock, by index of scan_in and scan_out. Chains 0 to
-# 31 run inside the slices.
+# 31 run inside the slices. After the tree the clk chains are stitched again
+# leaf by leaf, with a lockup latch where a chain passes to another leaf.
 set scan_chains {clk {32 33 34 35} apb_clk {36}}
 set scan_band 4.32
 set scan_sync_first {*_sync.first*}
+set lockup_latch DLLx1_ASAP7_75t_R
 
 # Routing. The slices keep to M1 to M6, so the top has M7 to itself over them.
 set min_routing_layer M2
@@ -98,12 +100,34 @@ set max_routing_layer M7
 set column_closed_layers {M2 M3 M4 M5 M6}
 set clock_routing_layers M4-M7
 
-# Clock tree. The slices' clock pins stay on the tree. Their views give the
-# insertion delay inside each slice, which the tree builder balances against
-# the top's registers.
+# Clock tree. A trunk of our own takes clk from the south pin through the
+# strip and the channel to the foot of the band, an H-tree in the channel
+# drives the slices' clock pins, and a wire along the band drives the clock
+# gates in groups. The tree builder builds the rest: the ungated registers'
+# tree and each clock gate's. Each stage of the trunk crosses a slice row,
+# about 165 um of M7 with no row on the way, so its buffers are the
+# strongest.
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_branch_buffer BUFx16f_ASAP7_75t_L
+set clock_near_pin_buffer BUFx16f_ASAP7_75t_L
+set clock_far_pin_buffer BUFx12_ASAP7_75t_L
+set clock_gate_buffer BUFx12_ASAP7_75t_L
+set clock_gate_span 60
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 30
+
+# Balance (ps). A slice's flops see clk 213.8 ps after its pin at SS, the
+# mean by the slice's own target check (202.8 to 223.4 ps over its 7,175
+# flops), and the top's registers are brought to that mean. Branches are
+# delayed by chains of BUFx2, about 22 ps each at SS, and trimmed by their
+# threshold, about 6 ps a step, to within 4 ps.
+set slice_clock_insertion 213.8
+set clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set clock_delay_step 22
+set clock_threshold_step 6
+set clock_balance_tolerance 4
+set clock_balance_rounds 8
 
 # Clock slew at the registers is held to 60 ps at TT, and the tree is built
 # at SS, so it is given 65 ps there.

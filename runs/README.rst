@@ -284,6 +284,16 @@ SRAMs add 5,793.5 um2.
      - 0 after detailed routing
      - 0
      - 12,387
+   * - 26
+     - 24f9a88
+     - top
+     - routed, filled, GDS; sign-off slack and electrical groups (69 slew misses at SS)
+     - +26.1
+     - 0
+     - +15.3
+     - 0 after detailed routing
+     - 0
+     - 12,260
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
@@ -316,4 +326,5 @@ Records
 - *Slice: port budgets from flat timing, and spare cells* (run 23)
 - *Top: twice the spacing for the far row's inputs, stopped* (run 24)
 - *Top: the new grid on the slice of run 23* (run 25)
+- *Top: our own clock trunk, the far row's M7 tracks back, and scan_mode buffered* (run 26)
 - *RTL freeze and the die outline*

@@ -25,6 +25,19 @@ proc first_stage {inst} {
     return 0
 }
 
+# A buffer or inverter on the way to scan_out can also drive logic, as the
+# repair shares them. The chain's old tail is cut in front of the first net
+# with another load, or that load would see the new last flop.
+proc signal_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc inst_center {inst} {
     set box [$inst getBBox]
     list [$box xCenter] [$box yCenter]
@@ -97,8 +110,13 @@ foreach index [dict get $scan_chains clk] {
         error "chain $index has no head or no end gate"
     }
     set tail_input [$gate findITerm A]
+    set cut ""
     for {set depth 0} {$depth < 32} {incr depth} {
-        set driver [[[$tail_input getNet] getFirstOutput] getInst]
+        set net [$tail_input getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {$cut eq "" && [signal_loads $net] > 1} {
+            set cut $tail_input
+        }
         if {![repeater $driver]} {
             break
         }
@@ -106,6 +124,9 @@ foreach index [dict get $scan_chains clk] {
     }
     if {![string match SDF* [[$driver getMaster] getName]]} {
         error "scan_out\[$index\] is not reached from a scan flop"
+    }
+    if {$cut ne ""} {
+        set tail_input $cut
     }
     dict set ends $index [list $head_net $tail_input]
 }

@@ -403,3 +403,8 @@ signoff:
 	$(SIGNOFF) run signoff/counter_engine.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# The late change as an ECO on the frozen slice
+
+include eco.mk

@@ -479,6 +479,47 @@ With ``scan_mode`` high the synchronisers are bypassed, so the release of
 ``rst_n`` reaches the engine two ``clk`` edges sooner than in functional use,
 and that of ``apb_rst_n`` two ``apb_clk`` edges sooner.
 
+Late change: writes count twice
+-------------------------------
+
+The ECO database of the engine (the late change) counts a write sample 2
+and a read sample 1. Everything else on this page holds for it unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen design
+     - with the late change
+   * - a read sample adds
+     - 1
+     - 1
+   * - a write sample adds
+     - 1
+     - 2
+   * - counter saturates at
+     - 65,535
+     - 65,535, after 32,768 writes alone
+   * - samples of one counter held while its line is fetched
+     - about 210
+     - about 210 reads, or about 105 writes
+
+A counter's value is the DRAM copy plus the weight of every sample that the
+engine has accepted for it and not yet written back, and the addition
+saturates at 65,535. Samples of one page in one cycle are combined into one
+request, which adds its reads plus twice its writes. For example, four
+samples of one page in a cycle, two of them writes, add 6.
+
+Write-backs, the sweep and the hot-page reports carry these weighted
+counts. The sweep halves them, the histogram bins them and a report is made
+for a written value greater than ``THRESHOLD``, exactly as for the frozen
+design, so a page of writes alone is reported after half the accesses. A
+write and the halving sweep of its line may still meet in either order: the
+write then adds 1 to the written value when it is counted before the
+halving and 2 when it is counted after, and which of the two is free. For
+example, a counter at 5 swept with one write is written as 3 or 4, and with
+one read as 3 either way.
+
 Test
 ----
 

@@ -710,10 +710,50 @@ the sign-off bound of 51,000. SLVT cells are kept under 35%.
 Late change
 -----------
 
-After the design is frozen, writes will count twice. The frozen design adds
-reads plus writes in ``counter_update``, both to a cached counter and to a
-partial count. The change makes that amount reads plus twice the writes, in
-that one place beside the data SRAMs, where spare cells are placed for it.
+After the design is frozen, writes count twice. The frozen design adds reads
+plus writes in ``counter_update``, both to a cached counter and to a partial
+count. The change makes that amount reads plus twice the writes, in that one
+place beside the data SRAMs, where spare cells are placed for it. The frozen
+RTL, testbench and scripts stay as they are, so make still rebuilds the
+frozen slice, and the change comes as patches to copies of them and an ECO
+on the frozen slice's routed database.
+
+Counting rule
+~~~~~~~~~~~~~
+
+A request carries up to 15 reads and 15 writes, so its amount is 0 to 45
+and takes six bits (``read_amount`` and ``write_amount`` grow by one bit).
+For example, a cycle with samples of one page on all four lanes, two of them
+writes, adds 6 to its counter instead of 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where the amount goes
+     - width
+     - at its largest
+   * - cached counter, on a hit
+     - 16 bits
+     - saturates at 65,535, as before
+   * - partial count of a merge entry
+     - 8 bits
+     - never wraps: a merge is taken only while the count is at most 210,
+       and 210 + 45 = 255
+   * - counter at an install (partial count added)
+     - 16 bits
+     - saturates at 65,535, as before
+
+The partial counts were sized for the doubled amount when the RTL was
+frozen, so their width and the limit of 210 do not change. While a line is
+fetched, one of its counters now takes about 105 writes, against 210 reads,
+before later samples of it wait for the install.
+
+The sweep and the hot-page report see the weighted counts. The sweep halves
+them as before, the histogram bins them as before, and a report carries the
+weighted count, so a page of writes alone reaches a given ``THRESHOLD`` with
+half the accesses and saturates after 32,768 writes. A write that meets the
+halving sweep of its line adds 1 to the written value if it lands before
+the halving and 2 if after; which of the two is free, as for a read.
 
 Spare cells
 ~~~~~~~~~~~
@@ -771,6 +811,38 @@ run 23), the west group is centred at (42.6, 86.2) um and the east group at
 The ``counter_update`` cells nearest them stand above the SRAMs too, with
 their centres 35.1 um and 24.3 um away. Both groups were complete and in the
 same places after the clock tree, routing and fill.
+
+The ECO
+~~~~~~~
+
+The plan above rests on adders that synthesis builds as ripple chains, where
+a new top bit of the amount only turns bit 5 of each sum into a full adder.
+The partial count's sum is built that way, but the hit's adder is not:
+synthesis merged it with the saturation and the slot multiplexers of
+``hit_word``, so the frozen netlist has no net for bits 11 to 13 of the
+saturated counter and no half adder at bit 5. A series increment of 32 in front
+of the frozen adder missed setup by 186 ps on the data SRAMs' write data.
+
+The ECO therefore works in four places, each found by function in the
+frozen netlist (the nets that carry the old amount, the selected counter,
+the raised counter and, for bits 11 to 13, ``hit_word``):
+
+- the amount's adder is built anew from the request's counts;
+- the top amount bit adds 32 to bits 5 to 7 of the partial count's sum,
+  ahead of ``update_sum``;
+- a new saturating adder of the selected counter and the six-bit
+  ``write_amount`` takes the place of the frozen one, and drives the frozen
+  raised-counter nets, or the ``hit_word`` nets of bits 11 to 13 through
+  multiplexers of its own;
+- ``read_amount[5]`` and ``write_amount[5]`` take two spare flops of the
+  east group, which keep their clock leaf and stay off the scan chains.
+
+The new logic is in added cells, placed with every frozen cell locked and
+then sized and buffered by the repair with every frozen cell kept from it.
+Frozen cells left without a load stay in place with their outputs open, so
+the frozen placement is kept whole. The figures, the list of changed
+instances and the checks are in *Slice: the late change as an ECO* among
+the run records.
 
 Verification
 ------------

@@ -57,12 +57,18 @@ clean-eco:
 # every register, SRAM input and port in simulation.
 ECO_PATCH_SCRIPT := flow/slice/eco_patch.py
 
+# Slot and bit pairs of hit_word that the patch drives anew although the
+# saturated counter's net would serve. Through the frozen slot multiplexer of
+# slot 4, bit 4, the equivalence checker left the SRAMs' write data undecided;
+# from hit_word it follows the patched synthesis.
+ECO_HIT_WORD := 4:4
+
 $(ECO_SLICE_DIR)/patch.stamp: FORCE $(SLICE_DIR)/final.v $(ECO_SYNTH_DIR)/synth.v
-	$(call stamp,$(SLICE_DIR)/final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_PATCH_SCRIPT) $(LIBS_SS),)
+	$(call stamp,$(SLICE_DIR)/final.v $(ECO_SYNTH_DIR)/synth.v $(ECO_PATCH_SCRIPT) $(LIBS_SS),$(ECO_HIT_WORD))
 
 $(ECO_SLICE_DIR)/patch.tcl: $(ECO_SLICE_DIR)/patch.stamp
 	$(PYTHON_EXE) $(ECO_PATCH_SCRIPT) --frozen $(SLICE_DIR)/final.v --patched $(ECO_SYNTH_DIR)/synth.v \
-	  --liberty $(LIBS_SS) --out $@ > $(ECO_SLICE_DIR)/patch.log 2>&1 || { tail -30 $(ECO_SLICE_DIR)/patch.log; rm -f $@; exit 1; }
+	  --liberty $(LIBS_SS) --hit-word $(ECO_HIT_WORD) --out $@ > $(ECO_SLICE_DIR)/patch.log 2>&1 || { tail -30 $(ECO_SLICE_DIR)/patch.log; rm -f $@; exit 1; }
 	tail -1 $(ECO_SLICE_DIR)/patch.log
 
 # The ECO stage on the routed slice: the patch, legalization of the added

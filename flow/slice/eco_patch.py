@@ -3,8 +3,9 @@
 The nets that carry the old amount, the selected counter, the raised counter
 and the hit word are found by function: both netlists are simulated on the
 same random register states and SRAM outputs. The patch drives those nets
-from new logic, and the patched frozen netlist must then match the patched
-RTL's synthesis at every register, SRAM input and port.
+from new logic, the hit's part copied from the patched RTL's synthesis, and
+the patched frozen netlist must then match that synthesis at every register,
+SRAM input and port.
 """
 
 import argparse
@@ -304,6 +305,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--hit-word", nargs="*", default=[],
+                        help="SLOT:BIT pairs whose hit_word nets are driven anew in any case")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -311,8 +314,14 @@ def main():
     frozen = Netlist(arguments.frozen)
     patched = Netlist(arguments.patched)
     old = Simulation(frozen, library, arguments.seed)
-    if old.unevaluated:
-        sys.exit(f"eco_patch: {old.unevaluated} gates of the frozen netlist not evaluated")
+    reference = Simulation(patched, library, arguments.seed)
+    if old.unevaluated or reference.unevaluated:
+        sys.exit(f"eco_patch: {old.unevaluated} frozen and {reference.unevaluated} patched gates not evaluated")
+    reference_by_value = collections.defaultdict(list)
+    for net, value in reference.values.items():
+        if not net.startswith("1'b"):
+            reference_by_value[value].append(net)
+    write_top_qn_patched = patched.instances["u_counter_update.write_amount[5]$_DFF_P_"][1]["QN"]
     mask = old.mask
     flop = "{}$_DFF_P_".format
 
@@ -443,124 +452,161 @@ def main():
         carry7 = patch.gate("and3", [old5, old6, new_amount[5]], label="sum_carry7")
         patch.gate("xor2", [old7, carry7], output=sum7)
 
-        # Hit: a new saturating adder of the selected counter and the six-bit
-        # write_amount takes the place of the frozen one. Its result drives the
-        # nets that carry the frozen new_counter; for a bit that has no such net,
-        # it drives the nets of that bit in each of the eight slots of hit_word
-        # through a multiplexer of its own.
+        # Hit: the patched synthesis's cone between the selected counter and
+        # the saturated counter is copied in place of the frozen one. Where a
+        # bit has a net of the saturated counter in both netlists, the copy
+        # drives the frozen net; otherwise it drives that bit's hit_word nets,
+        # the slot's word before the write data multiplexer.
         counter_sources = set(srams) | {flop(f"u_counter_update.write_way[{k}]") for k in range(2)} \
             | {flop(f"u_counter_update.write_index[{k}]") for k in range(3)}
         amount_sources = {flop(f"u_counter_update.write_amount[{k}]") for k in range(5)}
         old_amount = [state(f"u_counter_update.write_amount[{k}]") for k in range(5)]
-        raised_old = []
-        carry = 0
-        for k in range(17):
-            a = counter[k] if k < 16 else 0
-            b = old_amount[k] if k < 5 else 0
-            raised_old.append(a ^ b ^ carry)
-            carry = (a & b) | (a & carry) | (b & carry)
-        new_counter_old = [raised_old[k] | raised_old[16] for k in range(16)]
 
-        selected = []
-        for k in range(16):
-            roots = carriers(counter[k], counter_sources, f"old_counter[{k}]")
-            true = [net for net, invert in roots if not invert]
-            selected.append(true[0] if true else patch.gate("inv", [roots[0][0]], label=f"counter{k}"))
-            report.append(f"old_counter[{k}] " + " ".join(f"{'~' if invert else ''}{net}" for net, invert in roots))
-        amount_nets = [true_net(old_amount[k], f"u_counter_update.write_amount[{k}]", f"write_amount{k}") for k in range(5)]
-        amount_nets.append(write_top_q)
+        def saturated_sum(amount_bits):
+            total = []
+            carry = 0
+            for k in range(17):
+                a = counter[k] if k < 16 else 0
+                b = amount_bits[k] if k < len(amount_bits) else 0
+                total.append(a ^ b ^ carry)
+                carry = (a & b) | (a & carry) | (b & carry)
+            return [total[k] | total[16] for k in range(16)]
 
-        # Low six bits: generate and propagate, carries in pairs
-        generate = [patch.gate("and2", [selected[k], amount_nets[k]], label=f"generate{k}") for k in range(6)]
-        propagate = [patch.gate("or2", [selected[k], amount_nets[k]], label=f"propagate{k}") for k in range(6)]
-        carries = [None] * 17
-        carries[1] = generate[0]
-        carries[2] = patch.gate("ao21", [propagate[1], generate[0], generate[1]], label="carry2")
-        carries[3] = patch.gate("ao21", [propagate[2], carries[2], generate[2]], label="carry3")
-        pair32 = patch.gate("ao21", [propagate[3], generate[2], generate[3]], label="pair32")
-        both32 = patch.gate("and2", [propagate[3], propagate[2]], label="both32")
-        carries[4] = patch.gate("ao21", [both32, carries[2], pair32], label="carry4")
-        carries[5] = patch.gate("ao21", [propagate[4], carries[4], generate[4]], label="carry5")
-        pair54 = patch.gate("ao21", [propagate[5], generate[4], generate[5]], label="pair54")
-        both54 = patch.gate("and2", [propagate[5], propagate[4]], label="both54")
-        carries[6] = patch.gate("ao21", [both54, carries[4], pair54], label="carry6")
+        new_counter_old = saturated_sum(old_amount)
+        new_counter_new = saturated_sum(old_amount + [mask & ~reference.values[write_top_qn_patched]])
 
-        # High bits: an incrementer by carry6
-        ones = {7: selected[6]}
-        ones[8] = patch.gate("and2", selected[6:8], label="ones8")
-        ones[9] = patch.gate("and3", selected[6:9], label="ones9")
-        ones[10] = patch.gate("and4", selected[6:10], label="ones10")
-        low_group = ones[10]
-        high_group = patch.gate("and4", selected[10:14], label="ones14")
-        ones[11] = patch.gate("and2", [low_group, selected[10]], label="ones11")
-        ones[12] = patch.gate("and3", [low_group, selected[10], selected[11]], label="ones12")
-        ones[13] = patch.gate("and4", [low_group, selected[10], selected[11], selected[12]], label="ones13")
-        ones[14] = patch.gate("and2", [low_group, high_group], label="ones14")
-        ones[15] = patch.gate("and3", [low_group, high_group, selected[14]], label="ones15")
-        ones[16] = patch.gate("and4", [low_group, high_group, selected[14], selected[15]], label="ones16")
-        for k in range(7, 17):
-            carries[k] = patch.gate("and2", [carries[6], ones[k]], label=f"carry{k}")
-        overflow = carries[16]
+        def hit_word(values, slot, k):
+            word = 0
+            for w in range(4):
+                outputs = frozen.instances[srams[w]][1]
+                word |= decode(way, w) & old.values[outputs[f"rd_out[{16 * slot + k}]"]]
+            return (decode(index, slot) & values[k]) | (mask & ~decode(index, slot) & word)
 
-        totals = []
-        for k in range(16):
-            if k == 0:
-                total = patch.gate("xor2", [selected[0], amount_nets[0]], label="sum0")
-            elif k < 6:
-                half = patch.gate("xor2", [selected[k], amount_nets[k]], label=f"half{k}")
-                total = patch.gate("xor2", [half, carries[k]], label=f"sum{k}")
-            else:
-                total = patch.gate("xor2", [selected[k], carries[k]], label=f"sum{k}")
-            totals.append(total)
+        patched_sources = counter_sources | amount_sources | {write_top}
 
-        # The result and its complement, each made once where it is used. A
-        # frozen net of either polarity is driven by the gate itself.
-        results = {}
+        def patched_carrier(value, label):
+            for invert, key in ((False, value), (True, mask & ~value)):
+                for net in sorted(reference_by_value.get(key, [])):
+                    behind = support(reference, net)
+                    if behind and behind <= patched_sources:
+                        return net, invert
+            return None
 
-        def result(k, invert, output=None):
-            key = (k, invert)
-            if key in results and output is None:
-                return results[key]
-            net = patch.gate("nor2" if invert else "or2", [totals[k], overflow], output=output,
-                             label=f"new_counter{k}")
-            results.setdefault(key, net)
-            return net
+        # Cone copy, from the patched netlist's net back to nets that the
+        # frozen netlist has too
+        allowed = counter_sources | amount_sources
+        copied = {}
+        tainted = set()
 
-        # Frozen nets of the result
-        decoders = {}
+        def frozen_equal(net):
+            value = reference.values.get(net)
+            for invert, key in ((False, value), (True, mask & ~value)):
+                for candidate in by_value.get(key, []):
+                    if candidate.startswith("1'b"):
+                        return candidate, invert
+                    if candidate in tainted:
+                        continue
+                    behind = support(old, candidate)
+                    if behind is not None and behind and behind <= allowed:
+                        return candidate, invert
+            return None
+
+        def copy(net):
+            if net in copied:
+                return copied[net]
+            driver = reference.driver.get(net)
+            if driver and driver[0] == write_top:
+                copied[net] = write_top_qn
+                return write_top_qn
+            match = frozen_equal(net) if driver is None or driver[0] != "assign" else None
+            if match:
+                target, invert = match
+                copied[net] = patch.gate("inv", [target], label="cut") if invert else target
+                return copied[net]
+            if driver is None:
+                sys.exit(f"eco_patch: patched net {net} has no frozen counterpart")
+            name, pin = driver
+            if name == "assign":
+                copied[net] = copy(pin)
+                return copied[net]
+            cell, connections = patched.instances[name]
+            info = library[cell]
+            if info["sequential"]:
+                sys.exit(f"eco_patch: the copied cone reaches register {name}")
+            pins = {}
+            for input_pin in info["inputs"]:
+                if input_pin in connections:
+                    pins[input_pin] = copy(connections[input_pin])
+            for output_pin in info["outputs"]:
+                if output_pin in connections:
+                    output_net = patch.net("copy")
+                    pins[output_pin] = output_net
+                    copied[connections[output_pin]] = output_net
+            patch.gates.append((f"{arguments.prefix}g{len(patch.gates)}", cell, pins))
+            return copied[net]
+
+        def drive(roots, source, label):
+            net_source, invert_source = source
+            copy_net = copy(net_source)
+            for net, invert in roots:
+                patch.redrive.append((net, patch.net(f"old_{label}")))
+                patch.gate("inv" if invert != invert_source else "buf", [copy_net], output=net)
+
+        # Where each bit is cut, first for all bits, so that no copy starts
+        # from a net that the patch drives anew or from one behind it
+        targets = []
         for k in range(16):
             counter_roots = carriers(new_counter_old[k], counter_sources | amount_sources, f"new_counter[{k}]",
                                      required=False)
-            for net, invert in counter_roots:
-                patch.redrive.append((net, patch.net(f"old_new_counter{k}")))
-                result(k, invert, output=net)
-            if counter_roots:
-                report.append(f"new_counter[{k}] " + " ".join(f"{'~' if invert else ''}{net}" for net, invert in counter_roots))
+            source = patched_carrier(new_counter_new[k], f"new_counter[{k}]")
+            by_bit = bool(counter_roots and source)
+            if by_bit:
+                targets.append((counter_roots, source, f"new_counter{k}", f"new_counter[{k}]"))
             for slot in range(8):
-                if counter_roots and (slot, k) not in forced:
+                if by_bit and (slot, k) not in forced:
                     continue
-                if slot not in decoders:
-                    chosen = decode(index, slot)
-                    decoder_roots = carriers(chosen, {flop(f"u_counter_update.write_index[{j}]") for j in range(3)}, f"slot {slot}")
-                    true = [net for net, invert in decoder_roots if not invert]
-                    false = [net for net, invert in decoder_roots if invert]
-                    here = true[0] if true else patch.gate("inv", [false[0]], label=f"slot{slot}")
-                    other = false[0] if false else patch.gate("inv", [here], label=f"not_slot{slot}")
-                    decoders[slot] = (here, other)
-                here, other = decoders[slot]
-                word = 0
-                for w in range(4):
-                    outputs = frozen.instances[srams[w]][1]
-                    word |= decode(way, w) & old.values[outputs[f"rd_out[{16 * slot + k}]"]]
-                hit_word = (decode(index, slot) & new_counter_old[k]) | (mask & ~decode(index, slot) & word)
-                word_roots = carriers(hit_word, counter_sources | amount_sources, f"hit_word[{16 * slot + k}]")
-                for net, invert in word_roots:
-                    # When the slot is not chosen, the frozen net keeps its
-                    # value, the read word in the net's own polarity.
-                    moved = patch.net(f"old_hit_word{16 * slot + k}")
-                    patch.redrive.append((net, moved))
-                    patch.gate("ao22", [here, result(k, invert), other, moved], output=net)
-                report.append(f"hit_word[{16 * slot + k}] " + " ".join(f"{'~' if invert else ''}{net}" for net, invert in word_roots))
+                label = f"hit_word[{16 * slot + k}]"
+                word_roots = carriers(hit_word(new_counter_old, slot, k), counter_sources | amount_sources, label)
+                word_source = patched_carrier(hit_word(new_counter_new, slot, k), label)
+                if word_source is None:
+                    sys.exit(f"eco_patch: the patched netlist has no net of {label}")
+                targets.append((word_roots, word_source, f"hit_word{16 * slot + k}", label))
+        stack = [net for roots, source, name, label in targets for net, invert in roots]
+        while stack:
+            net = stack.pop()
+            if net in tainted:
+                continue
+            tainted.add(net)
+            for name, pin in old.loads.get(net, []):
+                if name == "assign":
+                    stack.append(pin)
+                    continue
+                cell, connections = frozen.instances[name]
+                if name in old.sequential or name in old.macros:
+                    continue
+                stack.extend(connections[p] for p in library[cell]["outputs"] if p in connections)
+        for roots, source, name, label in targets:
+            drive(roots, source, name)
+            report.append(f"{label} " + " ".join(f"{'~' if invert else ''}{net}" for net, invert in roots))
+
+        # A buffer between a copied gate and the one frozen net that it
+        # drives is left out: the gate drives the net itself.
+        readers = collections.Counter(net for name, cell, pins in patch.gates
+                                      for pin, net in pins.items() if pin not in ("Y", "CON", "SN"))
+        drivers = {}
+        for position, (name, cell, pins) in enumerate(patch.gates):
+            for pin, net in pins.items():
+                if pin in ("Y", "CON", "SN"):
+                    drivers[net] = (position, pin)
+        kept = []
+        for name, cell, pins in patch.gates:
+            source = pins.get("A")
+            if cell == CELL["buf"] and readers[source] == 1 and source in drivers and "copy" in source:
+                position, pin = drivers[source]
+                patch.gates[position][2][pin] = pins["Y"]
+                continue
+            kept.append((name, cell, pins))
+        patch.gates[:] = kept
 
         return patch, registers, report
 
@@ -581,9 +627,9 @@ def main():
         check = Netlist.__new__(Netlist)
         check.inputs, check.outputs, check.assigns, check.instances = frozen.inputs, frozen.outputs, frozen.assigns, instances
         after = Simulation(check, library, arguments.seed)
-        reference = Simulation(patched, library, arguments.seed)
-        if after.unevaluated or reference.unevaluated:
-            sys.exit(f"eco_patch: {after.unevaluated} patched and {reference.unevaluated} reference gates not evaluated")
+        if after.unevaluated:
+            missing = sorted({net for name, cell, pins in patch.gates for pin, net in pins.items() if net not in after.values})[:8]
+            sys.exit(f"eco_patch: {after.unevaluated} gates of the patched frozen netlist not evaluated, such as nets {missing}")
         after_points = endpoints(check, after)
         reference_points = endpoints(patched, reference)
         differ = [point for point, net in sorted(reference_points.items())
@@ -593,16 +639,16 @@ def main():
         changed_points = [point for point, net in sorted(reference_points.items())
                           if point not in before_points or old.values.get(before_points[point]) != reference.values.get(net)]
 
-        return check, after, differ, absent, changed_points, reference
+        return check, after, differ, absent, changed_points
 
     # Synthesis may have built a slot's word of a bit from the frozen adder's
     # inner nets rather than from new_counter. Such a pair shows as a
     # differing SRAM input; its hit_word nets are driven anew too, and the
     # patch is built again.
-    forced = set()
+    forced = {tuple(int(part) for part in pair.split(":")) for pair in arguments.hit_word}
     for _ in range(4):
         patch, registers, report = build(forced)
-        check, after, differ, absent, changed_points, reference = verify(patch, registers)
+        check, after, differ, absent, changed_points = verify(patch, registers)
         pairs = set()
         for point in differ:
             match = re.search(r"u_data\.u_ram/wd_in\[(\d+)\]$", point)

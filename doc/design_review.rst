@@ -93,7 +93,8 @@ First review
      - Requests carry read and write counts to ``counter_update``, which
        adds reads plus writes; partial counts are sized for the doubled
        amount.
-     - the late-change run, with its changed instances listed (not run yet)
+     - run 26, the ECO of the late change, with its changed instances
+       listed
    * - R10
      - A sequential read of one page sends 64 samples to one counter in
        about 21 cycles, and one slice caps the block at 0.5 per cycle.
@@ -446,3 +447,36 @@ no tool.
        equivalence and RTL checks found the changed RTL equal to the
        synthesized and routed netlists of run 19.
      - sign-off ``--only equiv,rtl`` on commit e0f1fd1
+
+Found in the ECO of the late change
+-----------------------------------
+
+The ECO trial of the late change on the frozen slice (run 26) found one
+fault in the plan for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R43
+     - The spare plan gives the change 20 cells because a sixth amount bit
+       only turns bit 5 of two ripple adders into full adders. Synthesis
+       built the hit's adder with its saturation and the slot multiplexers
+       of ``hit_word`` in one cone: the frozen netlist has no net for bits
+       11 to 13 of the saturated counter and no half adder at bit 5. A
+       saturating increment of 32 ahead of the frozen adder, which needs no
+       such net, missed setup by 186 ps on the data SRAMs' write data.
+     - moderate
+     - The ECO replaces the hit's adder by the patched RTL's synthesized
+       cone, which drives the frozen nets of the saturated counter, or the
+       ``hit_word`` nets where a bit has no such net. It is built from added
+       cells, with every frozen cell locked, and sized by the repair alone;
+       the spare flops take the two new registers. The specification says
+       so (*Late change*, *The ECO*).
+     - run 26: setup +4.6 ps at SS, and the ECO slice proved equal to the
+       patched RTL

@@ -433,3 +433,56 @@ in these places, which the slice's next layout has to mend:
 The fill data paths of that slice still carry the hold cells of the 0 ps
 minimum (two cells and 126 ps at SS behind ``fill_data[3]`` of
 ``u_slice_0``), which the 35 ps minimum removes.
+
+The late change (ECO)
+---------------------
+
+The late change, with writes counting twice, is delivered as an ECO of the
+frozen slice. The top's layout does not change: the ECO slice keeps the
+frozen slice's outline, pins, macro places and every frozen cell's place, so
+the top takes it in place of the frozen slice by its views alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ECO slice
+     - engine with the ECO slice
+   * - GDS
+     - ``build/eco/slice/final.gds``
+     - ``build/eco/top/final.gds``, the frozen top's DEF with the ECO slice
+       merged in
+   * - LEF abstract
+     - ``build/eco/slice/counter_slice.lef``
+     - as for the frozen top
+   * - Liberty, SS, TT and FF
+     - ``build/eco/slice/counter_slice_{SS,TT,FF}.lib``
+     - as for the frozen top
+   * - netlist
+     - ``build/eco/slice/final.v``
+     - ``build/top/final.v``, unchanged
+   * - parasitics
+     - ``build/eco/slice/final.spef``
+     - ``build/top/final.spef``, unchanged
+   * - constraints
+     - ``constraints/counter_slice.sdc``
+     - ``constraints/counter_engine.sdc``
+
+``make eco-slice`` applies the patches in ``eco/`` to copies of ``rtl/`` and
+``tb/`` in ``build/eco``, synthesizes the patched slice, derives the netlist
+patch from it and applies it to the frozen slice's routed database
+(``build/slice/final.odb``). The frozen database itself is rebuilt by the
+frozen scripts, unchanged. ``make eco-slice-views`` writes the LEF and the
+three timing views by the frozen slice's scripts, one corner a session from
+the constraints without the driving cell, and ``make eco-top-gds`` merges the
+frozen top's DEF with the ECO slice's GDS. The ECO database is proved equal
+to the patched RTL by ``make equiv-eco-slice``, and its sign-off
+configurations are ``signoff/counter_slice_eco.toml`` and
+``signoff/counter_engine_eco.toml``, which carry the same limits as the
+frozen design and a ``[frozen]`` table against the frozen layouts. What was
+run on it, and with what result, is in *Slice: the late change as an ECO*.
+
+Two of the slice's four spare flops are now the registers
+``read_amount[5]`` and ``write_amount[5]``. Like every spare flop they stand
+on no scan chain, with ``SE`` and ``SI`` tied low, so test tools see them as
+flops that the chains neither load nor observe.

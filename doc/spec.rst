@@ -830,15 +830,19 @@ the raised counter and, for bits 11 to 13, ``hit_word``):
 - the amount's adder is built anew from the request's counts;
 - the top amount bit adds 32 to bits 5 to 7 of the partial count's sum,
   ahead of ``update_sum``;
-- a new saturating adder of the selected counter and the six-bit
-  ``write_amount`` takes the place of the frozen one, and drives the frozen
-  raised-counter nets, or the ``hit_word`` nets of bits 11 to 13 through
-  multiplexers of its own;
+- the patched RTL's synthesized cone from the selected counter and the
+  six-bit ``write_amount`` to the saturated counter takes the place of the
+  frozen one; it drives the frozen nets of the saturated counter, or, for a
+  bit that either netlist lacks such a net for, that bit's ``hit_word``
+  nets;
 - ``read_amount[5]`` and ``write_amount[5]`` take two spare flops of the
   east group, which keep their clock leaf and stay off the scan chains.
 
-The new logic is in added cells, placed with every frozen cell locked and
-then sized and buffered by the repair with every frozen cell kept from it.
+A hand-built adder in the same place met timing too, but the equivalence
+checker could not relate its inner nets to the patched RTL's, so the copy of
+the synthesized cone is used. The new logic is in added cells, placed with
+every frozen cell locked and then sized and buffered by the repair with
+every frozen cell kept from it.
 Frozen cells left without a load stay in place with their outputs open, so
 the frozen placement is kept whole. The figures, the list of changed
 instances and the checks are in *Slice: the late change as an ECO* among

@@ -284,6 +284,16 @@ SRAMs add 5,793.5 um2.
      - 0 after detailed routing
      - 0
      - 12,387
+   * - 26
+     - c02d9e7
+     - slice
+     - ECO of the late change on the frozen slice: routed, filled, GDS, views
+     - +4.6
+     - 0
+     - +16.5
+     - 73 after incremental global routing, 0 after its reroute
+     - 0
+     - 5,413
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
@@ -316,4 +326,6 @@ Records
 - *Slice: port budgets from flat timing, and spare cells* (run 23)
 - *Top: twice the spacing for the far row's inputs, stopped* (run 24)
 - *Top: the new grid on the slice of run 23* (run 25)
+- *Slice: the late change as an ECO* (run 26), with *Slice: changed
+  instances of the ECO (run 26)*
 - *RTL freeze and the die outline*

@@ -7,7 +7,7 @@ import collections
 KINDS = [
     ("added", "added cells, the patch's and the repair's, with every pin and net"),
     ("renamed", "spare flops renamed to the registers they became"),
-    ("rewired", "pins of frozen or spare cells moved to another net"),
+    ("rewired", "pins moved to another net by the patch or by the repair's buffers"),
     ("resized", "frozen cells that the repair resized"),
     ("moved", "frozen cells that the repair moved"),
     ("removed", "cells removed (spare tie cells), with the nets they had"),

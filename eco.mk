@@ -132,6 +132,18 @@ eco-record: $(ECO_SLICE_DIR)/changes.tsv scripts/eco_changes.py
 	$(PYTHON_EXE) scripts/eco_changes.py $(ECO_SLICE_DIR)/changes.tsv \
 	  --title "Slice: changed instances of the ECO (run 26)" --out $(ECO_RECORD)
 
+# Sign-off of the ECO at both levels, after the frozen design's (make
+# signoff), whose top layout and views it reuses. Each part runs whatever the
+# one before gave, and the target fails if any of them failed.
+.PHONY: signoff-eco
+
+signoff-eco:
+	@failed=0; \
+	$(MAKE) --no-print-directory eco-views equiv-eco-slice || failed=1; \
+	$(SIGNOFF) run signoff/counter_slice_eco.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
+	$(SIGNOFF) run signoff/counter_engine_eco.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
+	[ $$failed -eq 0 ]
+
 # Fill has no logic and no timing view, so the netlists for the equivalence
 # check leave it out, as they leave out the taps.
 ECO_FILLER_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

@@ -479,7 +479,8 @@ frozen top's DEF with the ECO slice's GDS. The ECO database is proved equal
 to the patched RTL by ``make equiv-eco-slice``, and its sign-off
 configurations are ``signoff/counter_slice_eco.toml`` and
 ``signoff/counter_engine_eco.toml``, which carry the same limits as the
-frozen design and a ``[frozen]`` table against the frozen layouts. What was
+frozen design. The slice's has a ``[frozen]`` table against the frozen
+slice; the top's layout is the frozen one itself. What was
 run on it, and with what result, is in *Slice: the late change as an ECO*.
 
 Two of the slice's four spare flops are now the registers

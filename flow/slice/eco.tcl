@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -100,9 +101,35 @@ foreach entry $eco_cells {
     lappend added $inst
 }
 
+# The scan input that follows a register's output, through buffers alone
+proc next_scan_input {net} {
+    set stack [list $net]
+    while {[llength $stack]} {
+        set current [lindex $stack 0]
+        set stack [lrange $stack 1 end]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[string match {BUF*} [$master getName]] || [string match {HB*} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend stack [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    error "no scan input follows net [$net getName]"
+}
+
 # New registers in the spare flops nearest to the register of the bit below.
-# A spare keeps its clock leaf, and its scan input and enable stay tied, so
-# the new registers stand off the chains as every spare flop does.
+# A spare keeps its clock leaf and joins the scan chain right after that
+# register, since the registers of the change are ordinary scan flops.
 set spare_flops {}
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -131,19 +158,27 @@ foreach entry $eco_registers {
     puts [format "Register %s in spare %s, %.1f um from %s" $name [$best getName] \
         [expr {$best_distance / double($dbu)}] $neighbour_name]
 
-    # The spare's tie cell and its net were kept from repair; they go now.
-    set data_pin [$best findITerm D]
-    set tie_net [$data_pin getNet]
-    set tie_driver [driver_of $tie_net]
-    unset_dont_touch [get_nets [$tie_net getName]]
-    unset_dont_touch [get_cells [[$tie_driver getInst] getName]]
-    reconnect $data_pin [find_net $data]
-    reconnect [$best findITerm QN] [find_net $output]
-    $best rename $name
-    lappend touched [$tie_net getName]
-    foreach iterm [$tie_net getITerms] {
-        lappend dead [[$iterm getInst] getName]
+    # The spare's tie cells and their nets were kept from repair; they go
+    # now. The scan input takes the link that led to the next register of the
+    # chain, and that register takes the new one's output.
+    set scan_link [next_scan_input [[$neighbour findITerm QN] getNet]]
+    set link_net [$scan_link getNet]
+    set connections [list D [find_net $data] SE [[$neighbour findITerm SE] getNet] SI $link_net]
+    foreach {pin net} $connections {
+        set tie_net [[$best findITerm $pin] getNet]
+        set tie_driver [driver_of $tie_net]
+        unset_dont_touch [get_nets [$tie_net getName]]
+        unset_dont_touch [get_cells [[$tie_driver getInst] getName]]
+        reconnect [$best findITerm $pin] $net
+        lappend touched [$tie_net getName]
+        foreach iterm [$tie_net getITerms] {
+            lappend dead [[$iterm getInst] getName]
+        }
     }
+    set output_net [find_net $output]
+    reconnect [$best findITerm QN] $output_net
+    reconnect $scan_link $output_net
+    $best rename $name
 }
 
 # Each added cell is placed at the middle of the pins it joins. A cell that
@@ -272,7 +307,7 @@ puts "ECO: [llength $eco_redrive] nets driven anew, [llength $added] cells added
 detailed_placement
 
 # Sizing and buffering of the added logic alone. Every frozen cell is kept
-# from the repair for the time it runs.
+# from the repair, here and on the routed wires below.
 set frozen_cells {}
 foreach inst [$block getInsts] {
     if {![string match $eco_prefix* [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -290,32 +325,70 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set_dont_touch [get_cells $frozen_cells]
-estimate_parasitics -placement
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_touch [get_cells $frozen_cells]
 
-# Cells that the repair added take the prefix of the ECO, so that they are
+# Cells that a repair added take the prefix of the ECO, so that they are
 # told from the frozen ones by name
 set repaired 0
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        $inst rename "${eco_prefix}repair_$repaired"
+proc adopt_repair_cells {} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::before [$inst getName]] || [string match $::eco_prefix* [$inst getName]]} {
+            continue
+        }
+        $inst rename "${::eco_prefix}repair_$::repaired"
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
                 record added $inst [[$iterm getMTerm] getName] [$net getName]
-                lappend touched [$net getName]
+                lappend ::touched [$net getName]
             }
         }
-        incr repaired
+        incr ::repaired
     }
 }
-detailed_placement
-puts "ECO: $repaired cells added by the repair"
 
-# Frozen cells that the repair changed after all, for the record
+set_dont_touch [get_cells $frozen_cells]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+adopt_repair_cells
+detailed_placement
+
+# Wires of every net whose pins changed are routed again
+set rerouted 0
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "ECO: wires of $rerouted nets destroyed"
+global_route -end_incremental -verbose -congestion_report_file $out/eco_congestion.rpt
+detailed_route -output_drc $out/eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+
+# Repair on extracted wires, where the router has one, still with the frozen
+# cells kept from it and locked. It asks for the hold margin of the placed
+# stages, not the routed flow's 20 ps: at 20 ps it inserted 1,161 hold
+# buffers for the one endpoint below that margin (15.3 ps at FF).
+set routed_hold_margin $hold_margin
+if {[file exists $::env(FLOW_HOOKS)/route_repair.tcl]} {
+    unset_dont_use $hold_delay_cells
+    source $::env(FLOW_HOOKS)/route_repair.tcl
+    set_dont_use $hold_delay_cells
+}
+adopt_repair_cells
+unset_dont_touch [get_cells $frozen_cells]
+puts "ECO: $repaired cells added by the repairs"
+
+# Frozen cells that the repairs changed after all, for the record
 set altered 0
 dict for {name entry} $before {
     lassign $entry master location
@@ -337,7 +410,7 @@ dict for {name entry} $before {
     }
 }
 
-# Pins that the repair moved to other nets
+# Pins that the repairs moved to other nets
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set key [$inst getName]/[[$iterm getMTerm] getName]
@@ -347,7 +420,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "ECO: $altered frozen cells changed by the repair"
+puts "ECO: $altered frozen cells changed by the repairs"
 
 # The lock is released
 foreach entry $held {
@@ -358,24 +431,6 @@ foreach entry $held {
     }
 }
 check_placement -verbose
-
-# Wires of every net whose pins changed are routed again
-set rerouted 0
-foreach name [lsort -unique $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "ECO: wires of $rerouted nets destroyed"
-global_route -end_incremental -verbose -congestion_report_file $out/eco_congestion.rpt
-detailed_route -output_drc $out/eco_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 
 # Fill and supplies
 filler_placement $filler_cells

@@ -478,5 +478,5 @@ fault in the plan for it.
        cells, with every frozen cell locked, and sized by the repair alone;
        the spare flops take the two new registers. The specification says
        so (*Late change*, *The ECO*).
-     - run 26: setup +4.6 ps at SS, and the ECO slice proved equal to the
-       patched RTL
+     - run 26: setup +14.3 ps at SS, and the ECO slice proved equal to
+       the patched RTL

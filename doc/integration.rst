@@ -484,6 +484,7 @@ slice; the top's layout is the frozen one itself. What was
 run on it, and with what result, is in *Slice: the late change as an ECO*.
 
 Two of the slice's four spare flops are now the registers
-``read_amount[5]`` and ``write_amount[5]``. Like every spare flop they stand
-on no scan chain, with ``SE`` and ``SI`` tied low, so test tools see them as
-flops that the chains neither load nor observe.
+``read_amount[5]`` and ``write_amount[5]``. Each joins the scan chain of the
+register of the bit below, right after it. Both sit on chain 2 of the
+slice, which grows from 1,794 to 1,796 flops and still does not invert. The
+two other spare flops stay on no chain, as before.

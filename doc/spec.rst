@@ -836,7 +836,8 @@ the raised counter and, for bits 11 to 13, ``hit_word``):
   bit that either netlist lacks such a net for, that bit's ``hit_word``
   nets;
 - ``read_amount[5]`` and ``write_amount[5]`` take two spare flops of the
-  east group, which keep their clock leaf and stay off the scan chains.
+  east group, which keep their clock leaf and join the scan chain right
+  after the register of the bit below.
 
 A hand-built adder in the same place met timing too, but the equivalence
 checker could not relate its inner nets to the patched RTL's, so the copy of

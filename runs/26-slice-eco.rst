@@ -3,10 +3,10 @@ Slice: the late change as an ECO
 
 This is the ECO trial of the late change on the frozen slice: the routed
 slice that the closure build made from commit 6b2f046, taken as it was and
-not rebuilt. Writes now count twice, so the amount of a request is
-reads plus twice the writes and six bits wide. The RTL and bench changes
-are the patches in ``eco/``, applied to copies, and the layout change is
-``make eco-slice`` on the frozen ``final.odb`` (commit c02d9e7).
+not rebuilt. Writes now count twice, so the amount of a request is reads
+plus twice the writes and six bits wide. The RTL and bench changes are the
+patches in ``eco/``, applied to copies, and the layout change is
+``make eco-slice`` on the frozen ``final.odb`` (commit 41e31ff).
 
 Cause and fix
 -------------
@@ -27,33 +27,47 @@ changed endpoints (data SRAM write data, ``update_sum``, ``read_amount``,
 the frozen RTL's synthesis as the patched netlist, it fails with 350
 differing endpoints.
 
-Four trials led to the result:
+The trials, each a whole ECO stage on the same frozen database:
 
 .. list-table::
    :header-rows: 1
 
    * - trial
-     - hit path
+     - change
      - setup, SS
-     - equivalence
+     - outcome
    * - 1
-     - saturating increment of 32 ahead of the frozen adder
+     - saturating increment of 32 ahead of the frozen hit adder
      - -186.0 ps, 512 endpoints
-     - not run
+     - dropped
    * - 2
      - hand-built saturating adder in place of the frozen one, repair of
        the added cells
      - +29.5 ps
-     - exit 2: 12 write data points (slot 0 bit 3, slot 4 bits 3 and 4)
-       not decided
+     - the equivalence checker left 12 write data points undecided (exit 2)
    * - 3
      - the patched synthesis's cone copied in place of the frozen one
      - +7.1 ps
-     - exit 2: slot 4 bit 4 not decided
+     - exit 2, slot 4 bit 4 undecided
    * - 4
      - as 3, with slot 4 bit 4 driven at ``hit_word``
      - +4.6 ps
-     - exit 0
+     - exit 0, but in trials 1 to 4 the repair used cells that the flow
+       bars (the fractional sizes), because the stage did not read the
+       flow's list
+   * - 5
+     - as 4 with the flow's list, and the new registers on the scan chain
+     - -4.4 ps, 6 endpoints
+     - a repair on the routed wires was added
+   * - 6
+     - as 5, routed repair with the routed flow's 20 ps hold margin
+     - +15.9 ps
+     - 1,161 hold buffers for the one endpoint below that margin
+       (15.3 ps at FF); the margin was set to the placed stages' 10 ps
+   * - 7
+     - as 6 with 10 ps
+     - +14.3 ps
+     - the result below
 
 In trial 1 the added chain cost 240 ps on the path from the data SRAM
 through the selected counter to the write data::
@@ -63,19 +77,21 @@ through the selected counter to the write data::
     16   10.6  136.4   97.8  854.0 ^ eco_g48/Y (AND4x1_ASAP7_75t_L)
                                   -186.0   slack (VIOLATED)
 
-The ECO of trial 4 places the 177 added gates at the middle of the pins
-they join and legalizes them with every frozen cell locked. The repair then
-sizes and buffers the added logic with every frozen cell kept from it (847
-cells, 807 of them buffers, and 672 resized, 210 of those to SLVT). The two
+The ECO of trial 7 places the 177 gates of the patch at the middle of the
+pins they join and legalizes them with every frozen cell locked. The repair
+then sizes and buffers the added logic with every frozen cell kept from it,
+before routing (596 buffers inserted, 834 cells resized) and again on the
+extracted wires (4 buffers and 3 hold buffers); 758 cells in all. The two
 new registers are the east group's spare flops ``spare_east_22`` and
 ``spare_east_23``, renamed, 16.1 um and 20.5 um from the registers of the
-bit below. The 140 frozen cells of the old adders that no longer drive
-anything stay in place with open outputs, because ``[frozen]`` keeps the
-frozen placement whole; only the two spare flops' data tie cells go.
-Incremental global routing of 1,528 nets left an overflow of 73, which
-its rerouting passes cleared (the tightest spot, at (92.3, 45.6) um, reads
-124% of what detailed routing can fill), and detailed routing ended with no
-violation.
+bit below, and each joins the scan chain right after that register (chain
+2, now 1,796 flops, by the project's scan trace). The 140 frozen cells of
+the old adders that no longer drive anything stay in place with open
+outputs, because ``[frozen]`` keeps the frozen placement whole; only the
+two spare flops' six tie cells go. Incremental global routing of 1,373
+nets left an overflow of 57, which its rerouting passes cleared (the
+tightest spot, at (92.3, 46.7) um, reads 124% of what detailed routing can
+fill), and detailed routing ended with no violation.
 
 Result
 ------
@@ -88,19 +104,19 @@ Result
      - ECO slice
    * - setup, SS (stage report)
      - +32.5 ps
-     - +4.6 ps, ``rd_out[1]`` of way 3 to ``wd_in[113]`` of way 1
+     - +14.3 ps, ``rd_out[1]`` of way 3 to ``wd_in[74]`` of way 1
    * - setup, FF
      - +123.2 ps
      - +123.1 ps
    * - hold, SS and FF
      - +25.5 ps, +20.9 ps
-     - +25.5 ps, +16.5 ps
+     - +25.5 ps, +20.5 ps
    * - cells (buffers and delay cells)
      - 35,143 (6,278)
-     - 36,125 (6,941)
+     - 36,003 (6,786)
    * - cell area, utilization
      - 5,320.4 um2, 52.4%
-     - 5,412.9 um2, 52.9%
+     - 5,402.7 um2, 52.8%
    * - router violations
      - 0
      - 0
@@ -110,15 +126,16 @@ Result
 
 The list of changed instances is in *Slice: changed instances of the ECO
 (run 26)*, generated by ``make eco-record`` from the stage's list. In
-summary: 984 cells added (177 of the patch, the rest the repair's), 2 spare
-flops renamed, 1,143 instances with pins moved to another net, 2 spare tie
-cells removed and 140 frozen cells left unloaded; no frozen cell was
-resized or moved. A few lines::
+summary: 866 cells added (177 of the patch, the rest the repair's), 2 spare
+flops renamed, 1,030 instances with pins moved to another net (1,625 pins),
+6 spare tie cells removed and 140 frozen cells left unloaded; no frozen cell
+was resized or moved. A few lines::
 
-    eco_g0         INVx1_ASAP7_75t_L   A    _06524_
-    spare_east_22  SDFHx1_ASAP7_75t_L  name u_counter_update.read_amount[5]$_DFF_P_
-    spare_tie_east_22_D  TIELOx1_ASAP7_75t_L  net  spare_low_east_22_D
-    _45326_        AO21x1_ASAP7_75t_R  net  eco_old_amount0_19
+    eco_g0          INVx1_ASAP7_75t_L    A     _06524_
+    eco_repair_0    BUFx2_ASAP7_75t_L    Y     net9537
+    spare_east_22   SDFHx1_ASAP7_75t_L   name  u_counter_update.read_amount[5]$_DFF_P_
+    spare_tie_east_22_SE  TIELOx1_ASAP7_75t_L  net  spare_low_east_22_SE
+    _45326_         AO21x1_ASAP7_75t_R   net   eco_old_amount0_19
 
 Checks
 ------
@@ -130,8 +147,8 @@ with scan enable held at 0 and the scan outputs taken off both sides::
     of mode replace, with registers free (not paired one to one), assuming
     inputs held at constants: scan_en=0
 
-It compared 1,220 points (554 outputs and 630 macro pins) in 6 s with the
-patched synthesis's stages as hints. The same job on the frozen slice's
+It compared 1,220 points (554 outputs and 630 macro pins) in about 6 s with
+the patched synthesis's stages as hints. The same job on the frozen slice's
 netlist ends NOT-EQUIVALENT (exit 1), first at ``wd_in[97]`` of way 0, and
 lists the two new registers as missing.
 
@@ -148,17 +165,15 @@ Sign-off, with ``--out`` folders under ``build/eco/signoff``:
      - pass; 12 runs of the patched bench on the patched RTL, workload
        3,125 increments per 1,000 cycles at 10% misses
    * - ``counter_slice_eco.toml``
-     - frozen
-     - pass: outline, pins, pin order, ports and placement unchanged;
-       986 cells added, 4 removed (the spares, under ``except``), 0 resized,
-       0 moved, 1,809 nets rerouted
-   * - ``counter_slice_eco.toml``
-     - equiv
-     - pass: 554 outputs, 7,177 registers and 630 macro inputs proved equal
-       to the patched RTL's synthesized netlist, with ``scan_en`` at 0
-   * - ``counter_slice_eco.toml``
      - coverage
      - pass: 100% of the patched RTL's lines and branches
+   * - ``counter_slice_eco.toml``
+     - frozen, equiv (trial 7)
+     - pass: outline, pins, pin order, ports and placement unchanged, with
+       868 cells added, 8 removed (the spares, under ``except``), 0 resized,
+       0 moved and 1,756 nets rerouted; 554 outputs, 7,177 registers and
+       630 macro inputs proved equal to the patched RTL's synthesized
+       netlist, with ``scan_en`` at 0
    * - ``counter_engine_eco.toml``
      - lock, design, bench
      - pass; the same 12 runs
@@ -182,15 +197,15 @@ Not run
 - The whole sign-off of either ECO configuration, and their mutants, gate
   simulation, timing, drop, DRC and LVS groups. The ECO slice's timing rests
   on the stage's own report above.
-- Sign-off's rtl check of the ECO slice. It was started and stopped by hand
-  after four minutes, when its reading of the RTL held 12 GB beside the
-  top's whole sign-off on the same machine.
+- Sign-off's rtl check of the ECO slice. It was started on trial 4 and
+  stopped by hand after four minutes, when its reading of the RTL held
+  12 GB beside the top's whole sign-off on the same machine.
 - Flat timing of the engine with the ECO slice. The top's layout was not
   rerun; the ECO slice's LEF equals the frozen one, and its Liberty views
   were written again but not compared with the frozen ones.
-- The project's own checks (``make checks``). Their scan check knows the
-  spare flops by name, so it would now report the two renamed ones, which
-  stand off the chains as every spare flop does, as flops on no chain.
+- The project's own checks (``make checks``). Only the scan trace of
+  ``scripts/scan_chains.py`` was run on the ECO netlist: four chains, 7,177
+  flops, every one on a chain but the two spare flops left.
 - The spare gates: the added logic uses none of them, since the copied
   cone uses other cells and the groups stand 24 to 35 um from the
-  ``counter_update`` cells on the write-data path, which has 4.6 ps left.
+  ``counter_update`` cells on the write-data path.

@@ -285,15 +285,15 @@ SRAMs add 5,793.5 um2.
      - 0
      - 12,387
    * - 26
-     - c02d9e7
+     - 41e31ff
      - slice
      - ECO of the late change on the frozen slice: routed, filled, GDS, views
-     - +4.6
+     - +14.3
      - 0
-     - +16.5
-     - 73 after incremental global routing, 0 after its reroute
+     - +20.5
+     - 57 after incremental global routing, 0 after its reroute
      - 0
-     - 5,413
+     - 5,403
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its

@@ -206,6 +206,8 @@ Not run
 - The project's own checks (``make checks``). Only the scan trace of
   ``scripts/scan_chains.py`` was run on the ECO netlist: four chains, 7,177
   flops, every one on a chain but the two spare flops left.
+- The Murphi models, which count amounts of one only, need no change and
+  were not run again.
 - The spare gates: the added logic uses none of them, since the copied
   cone uses other cells and the groups stand 24 to 35 um from the
   ``counter_update`` cells on the write-data path.

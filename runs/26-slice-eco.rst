@@ -85,7 +85,7 @@ extracted wires (4 buffers and 3 hold buffers); 758 cells in all. The two
 new registers are the east group's spare flops ``spare_east_22`` and
 ``spare_east_23``, renamed, 16.1 um and 20.5 um from the registers of the
 bit below, and each joins the scan chain right after that register (chain
-2, now 1,796 flops, by the project's scan trace). The 140 frozen cells of
+2, now 1,796 flops, which the scan shift check reads back). The 140 frozen cells of
 the old adders that no longer drive anything stay in place with open
 outputs, because ``[frozen]`` keeps the frozen placement whole; only the
 two spare flops' six tie cells go. Incremental global routing of 1,373
@@ -203,9 +203,14 @@ Not run
 - Flat timing of the engine with the ECO slice. The top's layout was not
   rerun; the ECO slice's LEF equals the frozen one, and its Liberty views
   were written again but not compared with the frozen ones.
-- The project's own checks (``make checks``). Only the scan trace of
-  ``scripts/scan_chains.py`` was run on the ECO netlist: four chains, 7,177
-  flops, every one on a chain but the two spare flops left.
+- The project's floorplan and target checks and flat timing. Two of the
+  project's own checks were run on the ECO instead of the frozen slice, by
+  giving make the ECO's netlists: the scan shift through all four chains
+  (``check-scan-slice``) passes, with chain 2 at 1,796 flops and no
+  mismatch, and the check that no control output is unknown after reset
+  (``check-reset-x``) passes on the patched RTL, the ECO slice as
+  synthesized and as routed. Its run with the routed top was left out to
+  spare memory beside the top's sign-off.
 - The Murphi models, which count amounts of one only, need no change and
   were not run again.
 - The spare gates: the added logic uses none of them, since the copied

@@ -51,10 +51,11 @@ $(ECO_SYNTH_DIR)/synth.v $(ECO_SYNTH_DIR)/synth_counts.rpt &: $(ECO_SYNTH_DIR)/s
 clean-eco:
 	rm -rf $(ECO_DIR)
 
-# Netlist patch: the nets of the frozen slice that carry the old amount and
-# the selected counter, found by their function, and the gates of the change.
-# The script fails unless the patched netlist matches the patched RTL's at
-# every register, SRAM input and port in simulation.
+# Netlist patch: the nets of the frozen slice that carry the old amount, the
+# selected and the saturated counter and hit_word, found by their function,
+# and the gates of the change. The script fails unless the patched netlist
+# matches the patched RTL's at every register, SRAM input and port in
+# simulation.
 ECO_PATCH_SCRIPT := flow/slice/eco_patch.py
 
 # Slot and bit pairs of hit_word that the patch drives anew although the
@@ -77,7 +78,7 @@ $(ECO_SLICE_DIR)/patch.tcl: $(ECO_SLICE_DIR)/patch.stamp
 ECO_SCRIPTS := flow/slice/eco.tcl $(SLICE_BACK_SCRIPTS)
 
 $(ECO_SLICE_DIR)/eco.stamp: FORCE $(SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/patch.tcl
-	$(call stamp,$(SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/patch.tcl $(SLICE_SDC) $(ECO_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(FLOW_HOOKS)/eco*.tcl),$(PNR_VERSION))
+	$(call stamp,$(SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/patch.tcl $(SLICE_SDC) $(ECO_SCRIPTS) $(PLATFORM_DIR)/rcx_patterns.rules $(wildcard $(FLOW_HOOKS)/eco*.tcl $(FLOW_HOOKS)/route_repair.tcl),$(PNR_VERSION))
 
 $(ECO_SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/final.def $(ECO_SLICE_DIR)/final.v $(ECO_SLICE_DIR)/final.spef \
   $(ECO_SLICE_DIR)/$(SLICE).sdc $(ECO_SLICE_DIR)/changes.tsv &: $(ECO_SLICE_DIR)/eco.stamp

@@ -203,7 +203,10 @@ Not run
 - Flat timing of the engine with the ECO slice. The top's layout was not
   rerun; the ECO slice's LEF equals the frozen one, and its Liberty views
   were written again but not compared with the frozen ones.
-- The project's floorplan and target checks and flat timing. Two of the
+- The project's floorplan and target checks and flat timing. The
+  floorplan check counts the spare cells by name, so on the ECO database it
+  would report ``spare_east_22`` and ``spare_east_23``, now the two new
+  registers, as missing. Two of the
   project's own checks were run on the ECO instead of the frozen slice, by
   giving make the ECO's netlists: the scan shift through all four chains
   (``check-scan-slice``) passes, with chain 2 at 1,796 flops and no

@@ -293,7 +293,17 @@ SRAMs add 5,793.5 um2.
      - +15.3
      - 0 after detailed routing
      - 0
-     - 12,260
+     - 12,149
+   * - 28
+     - 41e31ff
+     - slice
+     - ECO of the late change on the frozen slice: routed, filled, GDS, views
+     - +14.3
+     - 0
+     - +20.5
+     - 57 after incremental global routing, 0 after its reroute
+     - 0
+     - 5,403
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
@@ -327,4 +337,6 @@ Records
 - *Top: twice the spacing for the far row's inputs, stopped* (run 24)
 - *Top: the new grid on the slice of run 23* (run 25)
 - *Top: our own clock trunk, the far row's M7 tracks back, and scan_mode buffered* (run 26)
+- *Slice: the late change as an ECO* (run 28), with *Slice: changed
+  instances of the ECO (run 28)*
 - *RTL freeze and the die outline*

@@ -448,6 +448,68 @@ no tool.
        synthesized and routed netlists of run 19.
      - sign-off ``--only equiv,rtl`` on commit e0f1fd1
 
+Faults found by layout runs
+---------------------------
+
+These were found by the layout runs and sign-off, not by a review. Each is
+fixed in the flow, and the run that shows the fix is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R43
+     - ``scan_mode`` is held by case analysis in the layout's constraints,
+       and buffer_ports leaves such inputs out. It reached the band from
+       its south pin over 430 um with no buffer, 0.735 ns of slew at SS
+       against 0.32 ns (run 25).
+     - moderate
+     - Inputs that buffer_ports leaves out get a buffer at their pin, so
+       that the strip and channel drivers take them like any other net
+       from the strip.
+     - sign-off electrical group, run 26: ``scan_mode`` is no longer among
+       the slew misses
+   * - R44
+     - The wider M7 supply pairs of run 22 (0.544 um) took tracks from the
+       far row's nets over the near slices, and slew misses at SS rose from
+       80 to 129 (run 25).
+     - moderate
+     - The pairs went back to 0.288 um on the same centre lines.
+     - sign-off electrical and drop groups, runs 26 and 27
+   * - R45
+     - The tree builder's tree with a skew bound gave 59.6 to 67.0 ps of
+       skew over the top's flops against its bound of 30 ps, and about
+       20,300 hold cells, most of them on scan paths between flops on
+       different clock leaves.
+     - serious
+     - Our own trunk and slice H-tree with balanced branches, and the
+       ``clk`` chains stitched again in leaf order with lockup latches
+       (*Top-level layout*, Clock tree).
+     - own checks ``clk-skew`` and ``clk-insertion``, sign-off clocks
+       group, runs 26 and 27
+   * - R46
+     - The trunk's and the lockup latches' nets were named like the
+       instances that drive them, so sign-off could not place their wires
+       from the parasitics file: the port registers came out 61.2 ps apart
+       against 50 ps and 24 endpoints missed hold at FF.
+     - serious
+     - Such nets are named with ``_net``.
+     - sign-off slack and clocks groups, runs 26 and 27
+   * - R47
+     - The leaf-order stitch walked back from each ``scan_out`` gate
+       through repair buffers that also drove logic, and moved such a
+       buffer's input to the new last flop. Sign-off's equivalence check
+       found six registers of the routed top with other next states, and
+       the gate simulations of the routed netlist failed in 12 of 12 runs.
+     - serious
+     - The old tail is cut in front of the first net with another load.
+     - sign-off equivalence and gate simulation, run 27
+
 Found in the ECO of the late change
 -----------------------------------
 

@@ -294,6 +294,16 @@ SRAMs add 5,793.5 um2.
      - 0 after detailed routing
      - 0
      - 12,149
+   * - 27
+     - 218bce0
+     - both
+     - ``make signoff`` from a clean checkout: slice ``SIGNOFF PASS``, top ``SIGNOFF OPEN`` on slew (77 pins at SS)
+     - +24.0
+     - 0
+     - +4.1
+     - 0 after detailed routing
+     - 0
+     - 12,197 (top)
    * - 28
      - 41e31ff
      - slice
@@ -307,7 +317,7 @@ SRAMs add 5,793.5 um2.
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
-figures are those of run 23 for the slice and run 20 for the top.
+figures are those of run 27, the closure run, for both levels.
 
 Records
 -------
@@ -337,6 +347,7 @@ Records
 - *Top: twice the spacing for the far row's inputs, stopped* (run 24)
 - *Top: the new grid on the slice of run 23* (run 25)
 - *Top: our own clock trunk, the far row's M7 tracks back, and scan_mode buffered* (run 26)
+- *Closure run: make signoff from a clean checkout* (run 27)
 - *Slice: the late change as an ECO* (run 28), with *Slice: changed
   instances of the ECO (run 28)*
 - *RTL freeze and the die outline*

@@ -4,19 +4,19 @@ counter_engine,bench_fill_resp_ready_percent,100
 counter_engine,bench_fills_per_1000_cycles,298
 counter_engine,bench_miss_rate_percent,10
 counter_engine,bench_sustained_increments_per_1000_cycles,3125
-counter_engine,cell_area_um2,12465.5
+counter_engine,cell_area_um2,12197.4
 counter_engine,core_area_um2,239304
 counter_engine,die_area_um2,241466
 counter_engine,excepted_endpoints,341
 counter_engine,exceptions,8
-counter_engine,hold_slack_ns,0.012599
+counter_engine,hold_slack_ns,0.004066
 counter_engine,max_delays_ns,1
 counter_engine,period_ns,1
-counter_engine,power_mw,362.62
-counter_engine,setup_slack_ns,0.001615
-counter_engine,synth_cells,35083
-counter_engine,timed_endpoints,76684
-counter_engine,wire_length_um,2.00567e+06
+counter_engine,power_mw,362.485
+counter_engine,setup_slack_ns,0.023975
+counter_engine,synth_cells,35016
+counter_engine,timed_endpoints,77846
+counter_engine,wire_length_um,2.04392e+06
 counter_slice,bench_cycles,59667
 counter_slice,bench_fill_resp_ready_percent,100
 counter_slice,bench_fills_per_1000_cycles,298

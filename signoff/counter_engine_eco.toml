@@ -122,6 +122,13 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "word addresses, and register fields of at most 22 bits"
 
+# The clk scan chains are stitched leaf by leaf after the clock tree, with a
+# lockup latch wherever a chain passes to another clock leaf.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the clk scan chains between clock leaves, open while their leaf's clock is low"
+
 # Crossings between apb_clk and clk: the request and the acknowledge through
 # two-flop synchronisers, the rest held while they cross.
 [[crossing]]

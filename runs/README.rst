@@ -314,6 +314,16 @@ SRAMs add 5,793.5 um2.
      - 57 after incremental global routing, 0 after its reroute
      - 0
      - 5,403
+   * - 29
+     - 7233cfd
+     - both, ECO
+     - ECO whole sign-off: slice failed parasitics, power and drop; top failed structure and slew
+     - +17.4 (slice)
+     - 0
+     - +10.2 (slice)
+     - not read
+     - 0 (slice)
+     - 5,403 (slice)
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
@@ -350,4 +360,5 @@ Records
 - *Closure run: make signoff from a clean checkout* (run 27)
 - *Slice: the late change as an ECO* (run 28), with *Slice: changed
   instances of the ECO (run 28)*
+- *ECO: first whole sign-off at both levels* (run 29)
 - *RTL freeze and the die outline*

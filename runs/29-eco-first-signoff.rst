@@ -49,10 +49,15 @@ The top's ECO configuration had been written before the leaf-order scan
 stitch, and its structure check failed on the 581 lockup latches, which the
 frozen top's configuration allows. Commit f2aed14 adds the same entry. The
 slew misses are those of the frozen top (run 27), whose layout the ECO
-keeps. Bench with writes counting twice, coverage, mutants, gate
-simulation, equivalence, the RTL check, timing (48 of 48 slack items),
-clocks, power, drop, LVS and routing passed with the ECO slice's views and
-GDS.
+keeps. The levels check failed because the ECO slice's report failed.
+Bench with writes counting twice, coverage, mutants, gate simulation,
+equivalence, the RTL check, timing (48 of 48 slack items), clocks, power,
+drop, DRC, LVS and routing passed with the ECO slice's views and GDS::
+
+   SIGNOFF FAIL counter_engine-eco (not signed off): 26 passed; failed: structure, electrical, levels
+
+``runs/signoff.csv`` holds the ECO's figures of this run beside the frozen
+design's of run 27.
 
 Not run: flat timing across both levels on the ECO, and a second ECO round
 with the two faults above mended.

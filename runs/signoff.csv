@@ -17,6 +17,24 @@ counter_engine,setup_slack_ns,0.023975
 counter_engine,synth_cells,35016
 counter_engine,timed_endpoints,77846
 counter_engine,wire_length_um,2.04392e+06
+counter_engine-eco,bench_cycles,59667
+counter_engine-eco,bench_fill_resp_ready_percent,100
+counter_engine-eco,bench_fills_per_1000_cycles,298
+counter_engine-eco,bench_miss_rate_percent,10
+counter_engine-eco,bench_sustained_increments_per_1000_cycles,3125
+counter_engine-eco,cell_area_um2,12197.4
+counter_engine-eco,core_area_um2,239304
+counter_engine-eco,die_area_um2,241466
+counter_engine-eco,excepted_endpoints,341
+counter_engine-eco,exceptions,8
+counter_engine-eco,hold_slack_ns,0.004066
+counter_engine-eco,max_delays_ns,1
+counter_engine-eco,period_ns,1
+counter_engine-eco,power_mw,6.34988
+counter_engine-eco,setup_slack_ns,0.023975
+counter_engine-eco,synth_cells,35016
+counter_engine-eco,timed_endpoints,77846
+counter_engine-eco,wire_length_um,2.04392e+06
 counter_slice,bench_cycles,59667
 counter_slice,bench_fill_resp_ready_percent,100
 counter_slice,bench_fills_per_1000_cycles,298
@@ -34,3 +52,19 @@ counter_slice,setup_slack_ns,0.035561
 counter_slice,synth_cells,27413
 counter_slice,timed_endpoints,31084
 counter_slice,wire_length_um,299216
+counter_slice-eco,bench_cycles,59667
+counter_slice-eco,bench_fill_resp_ready_percent,100
+counter_slice-eco,bench_fills_per_1000_cycles,298
+counter_slice-eco,bench_miss_rate_percent,10
+counter_slice-eco,bench_sustained_increments_per_1000_cycles,3125
+counter_slice-eco,cell_area_um2,5402.71
+counter_slice-eco,core_area_um2,21349.8
+counter_slice-eco,die_area_um2,22358.5
+counter_slice-eco,excepted_endpoints,0
+counter_slice-eco,exceptions,2
+counter_slice-eco,hold_slack_ns,0.010202
+counter_slice-eco,period_ns,1
+counter_slice-eco,setup_slack_ns,0.017365
+counter_slice-eco,synth_cells,27299
+counter_slice-eco,timed_endpoints,31092
+counter_slice-eco,wire_length_um,302763

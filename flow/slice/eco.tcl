@@ -178,7 +178,11 @@ foreach entry $eco_registers {
     set output_net [find_net $output]
     reconnect [$best findITerm QN] $output_net
     reconnect $scan_link $output_net
-    $best rename $name
+
+    # The database keeps bus brackets in a flattened name escaped, as the
+    # netlist reader wrote them. An unescaped name is written so to the DEF,
+    # where extraction and power analysis read it as another instance.
+    $best rename [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
 }
 
 # Each added cell is placed at the middle of the pins it joins. A cell that

@@ -292,8 +292,10 @@ gds-top: $(TOP_DIR)/final.gds
 bumps-top: flow/top/bumps.toml
 
 # Clock tree and the timing repair behind it
+TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/scan_restitch.tcl
+
 $(TOP_DIR)/cts.stamp: FORCE $(TOP_DIR)/place.odb $(SLICE_LIB_SS) $(SLICE_LIB_FF)
-	$(call stamp,$(TOP_DIR)/place.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_BACK_SCRIPTS) $(TOP_BACK_LIBS) $(wildcard $(FLOW_HOOKS)/top_tree.tcl $(FLOW_HOOKS)/top_reports.tcl),$(PNR_VERSION))
+	$(call stamp,$(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_CTS_SCRIPTS) $(TOP_BACK_SCRIPTS) $(TOP_BACK_LIBS) $(wildcard $(FLOW_HOOKS)/top_tree.tcl $(FLOW_HOOKS)/top_reports.tcl),$(PNR_VERSION))
 
 $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/cts.tcl,$(TOP_DIR)/cts.log,$(TOP_BACK_END_ALLOW))
@@ -382,12 +384,13 @@ picture-slice-doc: $(SLICE_DIR)/final.def
 	  || { tail -20 $(SLICE_DIR)/picture_doc.log; exit 1; }
 	test -s doc/images/counter_slice.png
 
-# Sign-off of the whole design from the sources: every level to GDS and its
-# views, the sign-off command on the slice and then on the top, which reads
-# the slice's report, and the project's own checks. The slice's sign-off runs
-# beside the top's layout, which needs only the slice's views. Each part runs
+# Sign-off of the whole design from the sources, the ECO included: every
+# level to GDS and its views, the sign-off command on each configuration, and
+# the project's own checks. The slice's sign-off and the ECO slice's run
+# beside the top's layout, which needs only the frozen slice's views. The top
+# reads the slice's report, and the ECO top both ECO reports. Each part runs
 # whatever the one before gave, and the target fails if any of them failed.
-# Both sign-offs write their figures to runs/signoff.csv, which is committed
+# Every sign-off writes its figures to runs/signoff.csv, which is committed
 # after the run.
 SIGNOFF_THREADS := 6
 .PHONY: signoff
@@ -397,11 +400,18 @@ signoff:
 	$(MAKE) --no-print-directory slice-views gds-slice || failed=1; \
 	$(SIGNOFF) run signoff/counter_slice.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_slice.log 2>&1 & \
 	slice_signoff=$$!; \
+	$(MAKE) --no-print-directory eco-slice eco-slice-views equiv-eco-slice || failed=1; \
+	$(SIGNOFF) run signoff/counter_slice_eco.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_slice_eco.log 2>&1 & \
+	eco_signoff=$$!; \
 	$(MAKE) --no-print-directory top-views gds-top bumps-top || failed=1; \
 	wait $$slice_signoff || failed=1; \
 	cat $(BUILD)/signoff_slice.log; \
+	wait $$eco_signoff || failed=1; \
+	cat $(BUILD)/signoff_slice_eco.log; \
 	$(SIGNOFF) run signoff/counter_engine.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory eco-top-gds checks-eco || failed=1; \
+	$(SIGNOFF) run signoff/counter_engine_eco.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
 	[ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------

@@ -133,17 +133,30 @@ eco-record: $(ECO_SLICE_DIR)/changes.tsv scripts/eco_changes.py
 	$(PYTHON_EXE) scripts/eco_changes.py $(ECO_SLICE_DIR)/changes.tsv \
 	  --title "Slice: changed instances of the ECO (run 28)" --out $(ECO_RECORD)
 
-# Sign-off of the ECO at both levels, after the frozen design's (make
-# signoff), whose top layout and views it reuses. Each part runs whatever the
-# one before gave, and the target fails if any of them failed.
-.PHONY: signoff-eco
+# Sign-off of the ECO at both levels, on the frozen design's top layout and
+# views (make signoff runs it as part of the whole). Each part runs whatever
+# the one before gave, and the target fails if any of them failed.
+.PHONY: signoff-eco checks-eco
 
 signoff-eco:
 	@failed=0; \
 	$(MAKE) --no-print-directory eco-views equiv-eco-slice || failed=1; \
 	$(SIGNOFF) run signoff/counter_slice_eco.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
+	$(MAKE) --no-print-directory checks-eco || failed=1; \
 	$(SIGNOFF) run signoff/counter_engine_eco.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
 	[ $$failed -eq 0 ]
+
+# The project's own checks on the ECO, with the frozen checks' scripts: scan
+# shift through the ECO slice and through the engine with it in all eight
+# places, and flat timing of the frozen top with the ECO slice at SS and FF
+ECO_CHECKS := check-scan-slice check-scan-top check-flat-timing
+
+checks-eco:
+	@failed=0; \
+	for target in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target CHECK_SLICE_DIR=$(ECO_SLICE_DIR) CHECKS_DIR=$(ECO_DIR)/checks || failed=1; \
+	done; \
+	exit $$failed
 
 # Fill has no logic and no timing view, so the netlists for the equivalence
 # check leave it out, as they leave out the taps.

@@ -140,6 +140,28 @@ proc shift_threshold {root_name count} {
     return $left
 }
 
+# Lengthens or trims each chain of the work by the delay it needs, in ps
+proc adjust_chains {work} {
+    global chains clock_delay_step clock_threshold_step
+    dict for {name need} $work {
+        if {![dict exists $chains $name]} {
+            dict set chains $name {}
+        }
+        set whole [expr {int($need / $clock_delay_step + 0.5)}]
+        if {$whole > 0} {
+            lengthen $name $whole
+            continue
+        }
+        set left [shift_threshold $name [expr {int($need / $clock_threshold_step)}]]
+        if {$left && $need > 0} {
+            lengthen $name 1
+            shift_threshold $name -1
+        } elseif {$left && $need < 0 && $name ne "clk_slice_root"} {
+            shorten $name
+        }
+    }
+}
+
 global_route
 estimate_parasitics -global_routing
 
@@ -194,23 +216,7 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         break
     }
     global_route -start_incremental
-    dict for {name need} $work {
-        if {![dict exists $chains $name]} {
-            dict set chains $name {}
-        }
-        set whole [expr {int($need / $clock_delay_step + 0.5)}]
-        if {$whole > 0} {
-            lengthen $name $whole
-            continue
-        }
-        set left [shift_threshold $name [expr {int($need / $clock_threshold_step)}]]
-        if {$left && $need > 0} {
-            lengthen $name 1
-            shift_threshold $name -1
-        } elseif {$left && $need < 0 && $name ne "clk_slice_root"} {
-            shorten $name
-        }
-    }
+    adjust_chains $work
     global_route -end_incremental
     estimate_parasitics -global_routing
     set buffers [tcl::mathop::+ {*}[lmap {name chain} $chains {llength $chain}]]
@@ -230,6 +236,81 @@ dict for {name entry} [dict merge $branches $slice_branches] {
 if {[dict exists $chains clk_slice_root]} {
     puts "  slices in common: [llength [dict get $chains clk_slice_root]] delay buffers"
 }
+
+# apb_clk. The tree builder left the APB registers' tree a level deeper on
+# one side, and closure run 27 read 30.9 ps of skew over its 72 registers.
+# Each leaf buffer is a branch here, and the same chains bring the early
+# ones to the latest.
+set apb_branches [dict create]
+foreach pin [all_registers -rise_clock [get_clocks apb_clk] -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+        continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set leaf [[$driver getInst] getName]
+    if {[dict exists $apb_branches $leaf]} {
+        dict set apb_branches $leaf [list [concat [lindex [dict get $apb_branches $leaf] 0] [list $pin]] 0.0]
+    } else {
+        dict set apb_branches $leaf [list [list $pin] 0.0]
+    }
+}
+
+proc apb_latest {} {
+    global apb_branches chains
+    set mark ""
+    dict for {name entry} $apb_branches {
+        if {![dict exists $chains $name] || ![llength [dict get $chains $name]]} {
+            set arrival [branch_arrival $entry]
+            if {$mark eq "" || $arrival > $mark} {
+                set mark $arrival
+            }
+        }
+    }
+    return $mark
+}
+
+set apb_mark [apb_latest]
+set apb_start [dict create]
+dict for {name entry} $apb_branches {
+    dict set apb_start $name [branch_arrival $entry]
+}
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    set apb_mark [expr {max($apb_mark, [apb_latest])}]
+    set work [dict create]
+    dict for {name entry} $apb_branches {
+        set need [expr {$apb_mark - [branch_arrival $entry]}]
+        set chained [expr {[dict exists $chains $name] && [llength [dict get $chains $name]]}]
+        if {abs($need) > $clock_balance_tolerance && ($need > $clock_delay_step / 2.0 || $chained)} {
+            dict set work $name $need
+        }
+    }
+    if {![dict size $work]} {
+        break
+    }
+    global_route -start_incremental
+    adjust_chains $work
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "apb_clk balance round %d: mark %.1f ps, %d branches changed" $round $apb_mark [dict size $work]]
+}
+
+set apb_delays 0
+set apb_before {}
+set apb_after {}
+dict for {name entry} $apb_branches {
+    if {[dict exists $chains $name]} {
+        incr apb_delays [llength [dict get $chains $name]]
+    }
+    lappend apb_before [dict get $apb_start $name]
+    lappend apb_after [branch_arrival $entry]
+}
+puts [format "apb_clk leaves, late at SS: %.1f to %.1f ps at the start, %.1f to %.1f ps now, %d delay buffers on %d leaves" \
+    [tcl::mathfunc::min {*}$apb_before] [tcl::mathfunc::max {*}$apb_before] \
+    [tcl::mathfunc::min {*}$apb_after] [tcl::mathfunc::max {*}$apb_after] $apb_delays [dict size $apb_branches]]
 
 # Repair leaves the trunk and its delays alone.
 foreach inst [$block getInsts] {

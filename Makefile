@@ -154,7 +154,7 @@ route-slice: $(SLICE_DIR)/route.odb
 final-slice: $(SLICE_DIR)/final.odb
 gds-slice: $(SLICE_DIR)/final.gds
 slice-views: $(SLICE_DIR)/$(SLICE).lef $(foreach corner,SS TT FF,$(SLICE_DIR)/$(SLICE)_$(corner).lib) \
-  $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/$(SLICE).sdc
+  $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_DIR)/$(SLICE).sdc $(foreach mode,func shift,$(SLICE_DIR)/$(SLICE)_$(mode).sdc)
 
 # Clock tree and the timing repair behind it
 $(SLICE_DIR)/cts.stamp: FORCE $(SLICE_DIR)/place.odb
@@ -207,6 +207,20 @@ $(SLICE_DIR)/$(SLICE)_%.lib: $(SLICE_DIR)/views.stamp
 	sed '/^[[:space:]]*set_driving_cell/d' $(SLICE_SDC) > $(SLICE_DIR)/views_$*.sdc
 	VIEW_CORNER=$* VIEW_SDC=$(SLICE_DIR)/views_$*.sdc $(SLICE_LAYOUT_ENV) \
 	  $(call layout_script,flow/slice/views.tcl,$(SLICE_DIR)/views_$*.log)
+
+# Constraints of each sign-off mode, written out plain on the final layout
+MODE_SDC_SCRIPT := flow/common/mode_sdc.tcl
+# $(call mode_sdc,database,parasitics,constraints,extra libraries,mode,out)
+define mode_sdc
+	SDC_DB=$(1) SDC_SPEF=$(2) SDC_SOURCE=$(3) SDC_EXTRA_LIBS='$(4)' SDC_MODE=$(5) SDC_OUT=$(6) \
+	  $(call layout_script,$(MODE_SDC_SCRIPT),$(basename $(6))_sdc.log)
+endef
+
+$(SLICE_DIR)/mode_sdc.stamp: FORCE $(SLICE_DIR)/final.odb
+	$(call stamp,$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.spef $(SLICE_SDC) $(MODE_SDC_SCRIPT) $(LIBS_SS) $(MACRO_LIBS),$(PNR_VERSION))
+
+$(SLICE_DIR)/$(SLICE)_func.sdc $(SLICE_DIR)/$(SLICE)_shift.sdc: $(SLICE_DIR)/$(SLICE)_%.sdc: $(SLICE_DIR)/mode_sdc.stamp
+	$(call mode_sdc,$(SLICE_DIR)/final.odb,$(SLICE_DIR)/final.spef,$(SLICE_SDC),,$*,$@)
 
 # ---------------------------------------------------------------------------
 # counter_engine, with the slices as hardened blocks
@@ -337,7 +351,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp
 
 SLICE_LIB_TT := $(SLICE_DIR)/$(SLICE)_TT.lib
 top-views: $(TOP_DIR)/$(TOP).lef $(foreach corner,SS TT FF,$(TOP_DIR)/$(TOP)_$(corner).lib) \
-  $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/$(TOP).sdc
+  $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/$(TOP).sdc $(foreach mode,func shift,$(TOP_DIR)/$(TOP)_$(mode).sdc)
 views: slice-views gds-slice top-views gds-top
 
 $(TOP_DIR)/abstract.stamp: FORCE $(TOP_DIR)/final.odb
@@ -353,6 +367,12 @@ $(TOP_DIR)/$(TOP)_%.lib: $(TOP_DIR)/views.stamp
 	sed '/^[[:space:]]*set_driving_cell/d' $(TOP_SDC) > $(TOP_DIR)/views_$*.sdc
 	VIEW_CORNER=$* VIEW_SDC=$(TOP_DIR)/views_$*.sdc SLICE_LIB_TT=$(SLICE_LIB_TT) $(TOP_LAYOUT_ENV) \
 	  $(call layout_script,flow/top/views.tcl,$(TOP_DIR)/views_$*.log)
+
+$(TOP_DIR)/mode_sdc.stamp: FORCE $(TOP_DIR)/final.odb $(SLICE_LIB_SS)
+	$(call stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(MODE_SDC_SCRIPT) $(LIBS_SS) $(MACRO_LIBS) $(SLICE_LIB_SS),$(PNR_VERSION))
+
+$(TOP_DIR)/$(TOP)_func.sdc $(TOP_DIR)/$(TOP)_shift.sdc: $(TOP_DIR)/$(TOP)_%.sdc: $(TOP_DIR)/mode_sdc.stamp
+	$(call mode_sdc,$(TOP_DIR)/final.odb,$(TOP_DIR)/final.spef,$(TOP_SDC),$(SLICE_LIB_SS),$*,$@)
 
 # Supply bumps as the sign-off's source points, remade with each floorplan.
 # The sign-off configuration includes the file, so it is kept with the sources.
@@ -386,9 +406,11 @@ picture-slice-doc: $(SLICE_DIR)/final.def
 
 # Sign-off of the whole design from the sources, the ECO included: every
 # level to GDS and its views, the sign-off command on each configuration, and
-# the project's own checks. The slice's sign-off and the ECO slice's run
-# beside the top's layout, which needs only the frozen slice's views. The top
-# reads the slice's report, and the ECO top both ECO reports. Each part runs
+# the project's own checks. The slice's sign-off and then the ECO slice's run
+# beside the top's layout, which needs only the frozen slice's views. Side by
+# side, the two slice sign-offs took all 47 GB of the machine and lost two
+# synthesis runs to the kernel (run 31). The top reads the slice's report,
+# and the ECO top both ECO reports. Each part runs
 # whatever the one before gave, and the target fails if any of them failed.
 # Every sign-off writes its figures to runs/signoff.csv, which is committed
 # after the run.
@@ -398,16 +420,15 @@ SIGNOFF_THREADS := 6
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory slice-views gds-slice || failed=1; \
-	$(SIGNOFF) run signoff/counter_slice.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_slice.log 2>&1 & \
-	slice_signoff=$$!; \
 	$(MAKE) --no-print-directory eco-slice eco-slice-views equiv-eco-slice || failed=1; \
-	$(SIGNOFF) run signoff/counter_slice_eco.toml -j $(SIGNOFF_THREADS) --record > $(BUILD)/signoff_slice_eco.log 2>&1 & \
-	eco_signoff=$$!; \
+	{ slice_failed=0; \
+	  $(SIGNOFF) run signoff/counter_slice.toml -j $(SIGNOFF_THREADS) --record || slice_failed=1; \
+	  $(SIGNOFF) run signoff/counter_slice_eco.toml -j $(SIGNOFF_THREADS) --record || slice_failed=1; \
+	  exit $$slice_failed; } > $(BUILD)/signoff_slices.log 2>&1 & \
+	slice_signoffs=$$!; \
 	$(MAKE) --no-print-directory top-views gds-top bumps-top || failed=1; \
-	wait $$slice_signoff || failed=1; \
-	cat $(BUILD)/signoff_slice.log; \
-	wait $$eco_signoff || failed=1; \
-	cat $(BUILD)/signoff_slice_eco.log; \
+	wait $$slice_signoffs || failed=1; \
+	cat $(BUILD)/signoff_slices.log; \
 	$(SIGNOFF) run signoff/counter_engine.toml -j $(SIGNOFF_THREADS) --record || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
 	$(MAKE) --no-print-directory eco-top-gds checks-eco || failed=1; \

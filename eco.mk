@@ -16,7 +16,8 @@ eco-sources: $(ECO_DIR)/sources.stamp
 synth-eco-slice: $(ECO_SYNTH_DIR)/synth.v
 eco-slice: $(ECO_SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/final.gds
 eco-slice-views: $(ECO_SLICE_DIR)/$(SLICE).lef $(foreach corner,SS TT FF,$(ECO_SLICE_DIR)/$(SLICE)_$(corner).lib) \
-  $(ECO_SLICE_DIR)/final.v $(ECO_SLICE_DIR)/final.spef $(ECO_SLICE_DIR)/$(SLICE).sdc
+  $(ECO_SLICE_DIR)/final.v $(ECO_SLICE_DIR)/final.spef $(ECO_SLICE_DIR)/$(SLICE).sdc \
+  $(foreach mode,func shift,$(ECO_SLICE_DIR)/$(SLICE)_$(mode).sdc)
 eco-top-gds: $(ECO_TOP_DIR)/final.gds
 eco-views: eco-slice eco-slice-views eco-top-gds
 
@@ -111,6 +112,12 @@ $(ECO_SLICE_DIR)/$(SLICE)_%.lib: $(ECO_SLICE_DIR)/views.stamp
 	sed '/^[[:space:]]*set_driving_cell/d' $(SLICE_SDC) > $(ECO_SLICE_DIR)/views_$*.sdc
 	VIEW_CORNER=$* VIEW_SDC=$(ECO_SLICE_DIR)/views_$*.sdc SLICE_SDC=$(SLICE_SDC) SLICE_DIR=$(ECO_SLICE_DIR) \
 	  $(call layout_script,flow/slice/views.tcl,$(ECO_SLICE_DIR)/views_$*.log)
+
+$(ECO_SLICE_DIR)/mode_sdc.stamp: FORCE $(ECO_SLICE_DIR)/final.odb
+	$(call stamp,$(ECO_SLICE_DIR)/final.odb $(ECO_SLICE_DIR)/final.spef $(SLICE_SDC) $(MODE_SDC_SCRIPT) $(LIBS_SS) $(MACRO_LIBS),$(PNR_VERSION))
+
+$(ECO_SLICE_DIR)/$(SLICE)_func.sdc $(ECO_SLICE_DIR)/$(SLICE)_shift.sdc: $(ECO_SLICE_DIR)/$(SLICE)_%.sdc: $(ECO_SLICE_DIR)/mode_sdc.stamp
+	$(call mode_sdc,$(ECO_SLICE_DIR)/final.odb,$(ECO_SLICE_DIR)/final.spef,$(SLICE_SDC),,$*,$@)
 
 # GDS of the frozen top with the ECO slice in its eight places. The top's
 # layout is not rerun: its DEF is the frozen one.

@@ -509,12 +509,29 @@ fixed in the flow, and the run that shows the fix is named.
      - serious
      - The old tail is cut in front of the first net with another load.
      - sign-off equivalence and gate simulation, run 27
+   * - R49
+     - The tree builder gave the 72 APB registers a tree one level deeper on
+       one side, and run 27 read 30.9 ps of ``apb_clk`` skew over them
+       against the bound of 30 ps.
+     - minor
+     - Each ``apb_clk`` leaf gets a delay chain against the latest leaf, by
+       the same balance as the ``clk`` branches.
+     - own check ``apb_clk-skew``: 14.0 ps on run 30, and run 31
+   * - R50
+     - The clock tree stage's content stamp left out the trunk, balance and
+       restitch scripts that it sources, so a change to them alone did not
+       redo the stage. The first trial of R49 rebuilt nothing.
+     - moderate
+     - The stamp lists the three scripts. Runs 27 and 31 started from an
+       empty build folder, so neither was affected.
+     - run 30, whose stage was redone by the change to the balance script
 
 Found in the ECO of the late change
 -----------------------------------
 
 The ECO trial of the late change on the frozen slice (run 28) found one
-fault in the plan for it.
+fault in the plan for it, and the ECO's first sign-off (run 29) one in the
+ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +559,14 @@ fault in the plan for it.
        so (*Late change*, *The ECO*).
      - run 28: setup +14.3 ps at SS, and the ECO slice proved equal to
        the patched RTL
+   * - R51
+     - The ECO stage renamed two spare flops to the new amount registers
+       with plain brackets, which the DEF writes unescaped. Sign-off's
+       extraction and power analysis read them as other instances: nine
+       nets had no or partial parasitics and power and drop stopped
+       (run 29).
+     - serious
+     - The stage keeps a new name's bus brackets escaped, as the netlist
+       reader stores them.
+     - sign-off parasitics, power and drop on the ECO slice, run 30
+       (0.84% drop) and run 31

@@ -9,36 +9,65 @@ needs from its surroundings.
 Views
 -----
 
-Every view is built from the repository by make; none is committed.
+Every view is built from the repository by ``make views``, and ``make
+signoff`` builds them too; none is committed. The table gives where each
+view lies, how it is made and what it has been checked against.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 24 26 36
 
    * - view
-     - slice (``counter_slice``)
-     - top (``counter_engine``)
+     - files
+     - made by
+     - checked against
    * - GDS
-     - ``build/slice/final.gds``
-     - ``build/top/final.gds``, with the slices merged in
+     - ``build/slice/final.gds``; ``build/top/final.gds``, with the slice
+       in its eight places
+     - KLayout's merge of the routed DEF with the kit's cell GDS
+       (``flow/common/merge_gds.py``)
+     - sign-off's DRC and LVS at each level
    * - LEF abstract
-     - ``build/slice/counter_slice.lef``
-     - not built yet
+     - ``build/slice/counter_slice.lef``; ``build/top/counter_engine.lef``
+     - the router's abstract writer on the final database
+     - the slice's: the top's layout, and sign-off's macro and placement
+       checks at the top; the top's: nothing reads it
    * - Liberty, SS, TT and FF
-     - ``build/slice/counter_slice_{SS,TT,FF}.lib``
-     - not built yet
+     - ``build/slice/counter_slice_{SS,TT,FF}.lib``;
+       ``build/top/counter_engine_{SS,TT,FF}.lib``
+     - the timing-model writer on the final layout and its parasitics, one
+       corner a session, from the constraints without the driving cell
+     - the slice's: the top's sign-off times the top with it, and flat
+       timing of both netlists with the flow's parasitics came within 2 ps
+       of that in run 31 (setup +26.7 against +28.4 ps at SS, hold +9.5
+       against +8.5 ps at FF); the top's: nothing reads it
    * - netlist
-     - ``build/slice/final.v``
-     - ``build/top/final.v``
+     - ``build/slice/final.v``; ``build/top/final.v``
+     - the router's Verilog writer, without fill and taps
+     - sign-off's equivalence check against the RTL and gate simulation of
+       the testbench; our scan shift and outputs-known-after-reset checks
    * - parasitics
-     - ``build/slice/final.spef``
-     - ``build/top/final.spef``
-   * - constraints
-     - ``constraints/counter_slice.sdc``
-     - ``constraints/counter_engine.sdc``
+     - ``build/slice/final.spef``; ``build/top/final.spef``
+     - the router's extraction with the kit's rules; one file serves every
+       corner, because the kit has one set of RC rules
+     - flat timing reads them; sign-off extracts its own and times with
+       those, and the two were not compared net by net
+   * - constraints by mode
+     - ``build/slice/counter_slice_{func,shift}.sdc``;
+       ``build/top/counter_engine_{func,shift}.sdc``
+     - written out plain from ``constraints/counter_slice.sdc`` and
+       ``constraints/counter_engine.sdc`` on the final layout at SS, with
+       the port budgets counted from a register at the mean clock arrival
+     - the sources are the ones that sign-off times with in each mode; the
+       written files were read back by no tool
 
 The SRAMs (``fakeram_256x128``, ``fakeram7_64x28``) come with a typical
 Liberty view only and no GDS; they are black boxes in the block's GDS.
 Timing figures that pass through them are estimates.
+
+Not checked: the top's own LEF and Liberty, which no consumer reads here;
+the parasitics files against sign-off's extraction; and the written mode
+constraints against their sources.
 
 Outline and pins
 ----------------
@@ -434,6 +463,215 @@ The fill data paths of that slice still carry the hold cells of the 0 ps
 minimum (two cells and 126 ps at SS behind ``fill_data[3]`` of
 ``u_slice_0``), which the 35 ps minimum removes.
 
+Against the closure run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-budgets`` on the build of run 31 (commit 0b9c409), whose top
+has our own clock tree, gives the figures below in the same form. Run 19,
+on which the budgets rest, clocked the top's flops 35.4 ps after the
+slices' at SS; run 31 clocks them 1.1 ps before at SS (547.9 against
+549.0 ps) and 23.2 ps after at FF (368.9 against 345.7 ps). Two setup
+budgets no longer hold the worst instance: the request inputs of ``u_slice_3`` take 718.7 ps against 660 ps
+and its ``fill_req_credit`` 612.3 ps against 570 ps. Two minima fail by a
+few picoseconds: the far row's scan inputs (-7.5 ps against -5 ps) and
+``fill_credit`` (5.9 ps against 10 ps, marked "top" as for the other
+outputs). Flat timing across both levels still passes (+28.4 ps of setup
+at SS, +8.5 ps of hold at FF), because the top is timed against the
+slice's timing views, not its budgets. The paths behind the two setup
+misses have not been read. The budgets stay as they are until
+the slice is laid out again; the miss stands in ``signoff/pending`` under
+``slice_port_budgets``.
+
+.. list-table:: Setup, SS, run 31
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - near row
+     - far row
+     - maximum
+     - slack, near
+     - slack, far
+   * - request
+     - input
+     - 718.7
+     - 631.2
+     - 660
+     - -58.7
+     - 28.8
+   * - request
+     - output
+     - 388.7
+     - 415.3
+     - 430
+     - 41.3
+     - 14.7
+   * - fill request
+     - input
+     - 612.3
+     - 566.7
+     - 570
+     - -42.3
+     - 3.3
+   * - fill request
+     - output
+     - 581.7
+     - 628.2
+     - 735
+     - 153.3
+     - 106.8
+   * - fill data
+     - input
+     - 734.6
+     - 678.7
+     - 760
+     - 25.4
+     - 81.3
+   * - fill data
+     - output
+     - 468.8
+     - 465.4
+     - 505
+     - 36.2
+     - 39.6
+   * - write-back
+     - input
+     - 265.1
+     - 539.8
+     - 580
+     - 314.9
+     - 40.2
+   * - write-back
+     - output
+     - 578.5
+     - 541.6
+     - 635
+     - 56.5
+     - 93.4
+   * - ``tag_error``
+     - output
+     - 386.3
+     - 432.0
+     - 645
+     - 258.7
+     - 213.0
+   * - ``rst_n``
+     - input
+     - 269.1
+     - 444.8
+     - 485
+     - 215.9
+     - 40.2
+   * - scan, shift mode
+     - input
+     - 4,703.1
+     - 4,548.7
+     - 5,530
+     - 826.9
+     - 981.3
+   * - scan, shift mode
+     - output
+     - 4,446.6
+     - 4,401.7
+     - 4,825
+     - 378.4
+     - 423.3
+
+.. list-table:: Hold, worse of FF and SS, run 31
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - near row
+     - far row
+     - minimum
+     - slack, near
+     - slack, far
+   * - request
+     - input
+     - 31.2
+     - 109.6
+     - 30
+     - 1.2
+     - 79.6
+   * - request
+     - output
+     - -62.1
+     - 39.6
+     - 0
+     - -62.1 (top)
+     - 39.6
+   * - fill request
+     - input
+     - 60.8
+     - 193.5
+     - 50
+     - 10.8
+     - 143.5
+   * - fill request
+     - output
+     - -24.6
+     - 29.6
+     - 0
+     - -24.6 (top)
+     - 29.6
+   * - fill data
+     - input
+     - 71.0
+     - 98.5
+     - 35
+     - 36.0
+     - 63.5
+   * - fill data
+     - output
+     - -66.7
+     - 5.9
+     - 10
+     - -76.7 (top)
+     - -4.1 (top)
+   * - write-back
+     - input
+     - 52.0
+     - 132.8
+     - 30
+     - 22.0
+     - 102.8
+   * - write-back
+     - output
+     - -65.1
+     - -57.4
+     - 0
+     - -65.1 (top)
+     - -57.4 (top)
+   * - ``tag_error``
+     - output
+     - -51.7
+     - 40.2
+     - 0
+     - -51.7 (top)
+     - 40.2
+   * - ``rst_n``
+     - input
+     - 40.2
+     - 104.5
+     - 15
+     - 25.2
+     - 89.5
+   * - scan, shift mode
+     - input
+     - 49.7
+     - -7.5
+     - -5
+     - 54.7
+     - -2.5
+   * - scan, shift mode
+     - output
+     - 18.6
+     - -32.0
+     - 0
+     - 18.6
+     - -32.0 (top)
+
 The late change (ECO)
 ---------------------
 
@@ -448,6 +686,9 @@ the top takes it in place of the frozen slice by its views alone.
    * - view
      - ECO slice
      - engine with the ECO slice
+   * - database
+     - ``build/eco/slice/final.odb`` and its DEF, the ECO database
+     - ``build/top/final.odb``, the frozen top's
    * - GDS
      - ``build/eco/slice/final.gds``
      - ``build/eco/top/final.gds``, the frozen top's DEF with the ECO slice
@@ -464,9 +705,9 @@ the top takes it in place of the frozen slice by its views alone.
    * - parasitics
      - ``build/eco/slice/final.spef``
      - ``build/top/final.spef``, unchanged
-   * - constraints
-     - ``constraints/counter_slice.sdc``
-     - ``constraints/counter_engine.sdc``
+   * - constraints by mode
+     - ``build/eco/slice/counter_slice_{func,shift}.sdc``
+     - as for the frozen top
 
 ``make eco-slice`` applies the patches in ``eco/`` to copies of ``rtl/`` and
 ``tb/`` in ``build/eco``, synthesizes the patched slice, derives the netlist
@@ -480,8 +721,13 @@ to the patched RTL by ``make equiv-eco-slice``, and its sign-off
 configurations are ``signoff/counter_slice_eco.toml`` and
 ``signoff/counter_engine_eco.toml``, which carry the same limits as the
 frozen design. The slice's has a ``[frozen]`` table against the frozen
-slice; the top's layout is the frozen one itself. What was
-run on it, and with what result, is in *Slice: the late change as an ECO*.
+slice; the top's layout is the frozen one itself. ``make signoff`` runs
+both, and ``make checks-eco`` shifts every scan chain through the ECO slice
+and times the frozen top with the ECO slice flat. In run 31 the ECO slice
+gave ``SIGNOFF PASS`` with 868 cells added and 8 removed, none moved or
+resized, and flat timing with it gave +14.3 ps of setup at SS and +8.5 ps
+of hold at FF. The ECO stage itself is described in *Slice: the late change
+as an ECO*.
 
 Two of the slice's four spare flops are now the registers
 ``read_amount[5]`` and ``write_amount[5]``. Each joins the scan chain of the

@@ -324,10 +324,30 @@ SRAMs add 5,793.5 um2.
      - not read
      - 0 (slice)
      - 5,403 (slice)
+   * - 30
+     - bacd535
+     - both
+     - ECO stage with escaped names (slice parasitics, power and drop pass); top clock stage with balanced APB leaves, routed (``apb_clk`` skew 14.0 ps)
+     - +17.3 (slice), +26.6 (top)
+     - 0
+     - +19.2 (slice), +15.3 (top)
+     - 0 after detailed routing
+     - 0
+     - not read
+   * - 31
+     - 0b9c409
+     - both, ECO included
+     - ``make signoff`` from a clean checkout: slice and ECO slice ``SIGNOFF PASS``, top and ECO top ``SIGNOFF OPEN`` on slew (93 pins at SS)
+     - +26.7
+     - 0
+     - +9.5
+     - 0 after detailed routing
+     - 0
+     - 12,133 (top)
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
-figures are those of run 27, the closure run, for both levels.
+figures are those of run 31 for all four configurations.
 
 Records
 -------
@@ -361,4 +381,6 @@ Records
 - *Slice: the late change as an ECO* (run 28), with *Slice: changed
   instances of the ECO (run 28)*
 - *ECO: first whole sign-off at both levels* (run 29)
+- *ECO names and the APB clock leaves* (run 30)
+- *Closure run with the ECO: make signoff from a clean checkout* (run 31)
 - *RTL freeze and the die outline*

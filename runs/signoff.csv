@@ -4,37 +4,37 @@ counter_engine,bench_fill_resp_ready_percent,100
 counter_engine,bench_fills_per_1000_cycles,298
 counter_engine,bench_miss_rate_percent,10
 counter_engine,bench_sustained_increments_per_1000_cycles,3125
-counter_engine,cell_area_um2,12197.4
+counter_engine,cell_area_um2,12132.5
 counter_engine,core_area_um2,239304
 counter_engine,die_area_um2,241466
 counter_engine,excepted_endpoints,341
 counter_engine,exceptions,8
-counter_engine,hold_slack_ns,0.004066
+counter_engine,hold_slack_ns,0.009534
 counter_engine,max_delays_ns,1
 counter_engine,period_ns,1
-counter_engine,power_mw,362.485
-counter_engine,setup_slack_ns,0.023975
+counter_engine,power_mw,362.474
+counter_engine,setup_slack_ns,0.026731
 counter_engine,synth_cells,35016
 counter_engine,timed_endpoints,77846
-counter_engine,wire_length_um,2.04392e+06
+counter_engine,wire_length_um,2.04736e+06
 counter_engine-eco,bench_cycles,59667
 counter_engine-eco,bench_fill_resp_ready_percent,100
 counter_engine-eco,bench_fills_per_1000_cycles,298
 counter_engine-eco,bench_miss_rate_percent,10
 counter_engine-eco,bench_sustained_increments_per_1000_cycles,3125
-counter_engine-eco,cell_area_um2,12197.4
+counter_engine-eco,cell_area_um2,12132.5
 counter_engine-eco,core_area_um2,239304
 counter_engine-eco,die_area_um2,241466
 counter_engine-eco,excepted_endpoints,341
 counter_engine-eco,exceptions,8
-counter_engine-eco,hold_slack_ns,0.004066
+counter_engine-eco,hold_slack_ns,0.009538
 counter_engine-eco,max_delays_ns,1
 counter_engine-eco,period_ns,1
-counter_engine-eco,power_mw,6.34988
-counter_engine-eco,setup_slack_ns,0.023975
+counter_engine-eco,power_mw,362.632
+counter_engine-eco,setup_slack_ns,0.026731
 counter_engine-eco,synth_cells,35016
 counter_engine-eco,timed_endpoints,77846
-counter_engine-eco,wire_length_um,2.04392e+06
+counter_engine-eco,wire_length_um,2.04736e+06
 counter_slice,bench_cycles,59667
 counter_slice,bench_fill_resp_ready_percent,100
 counter_slice,bench_fills_per_1000_cycles,298
@@ -62,9 +62,10 @@ counter_slice-eco,core_area_um2,21349.8
 counter_slice-eco,die_area_um2,22358.5
 counter_slice-eco,excepted_endpoints,0
 counter_slice-eco,exceptions,2
-counter_slice-eco,hold_slack_ns,0.010202
+counter_slice-eco,hold_slack_ns,0.01918
 counter_slice-eco,period_ns,1
-counter_slice-eco,setup_slack_ns,0.017365
+counter_slice-eco,power_mw,44.5366
+counter_slice-eco,setup_slack_ns,0.017325
 counter_slice-eco,synth_cells,27299
 counter_slice-eco,timed_endpoints,31092
 counter_slice-eco,wire_length_um,302763

@@ -383,4 +383,5 @@ Records
 - *ECO: first whole sign-off at both levels* (run 29)
 - *ECO names and the APB clock leaves* (run 30)
 - *Closure run with the ECO: make signoff from a clean checkout* (run 31)
+- *Release 1.0: the release bars on the build of run 31* (run 32)
 - *RTL freeze and the die outline*

@@ -12,8 +12,10 @@ run applies every check of a sign-off and fails on an open item.
 
 The slice passed every release bar from 01:02 to 01:23, with one check
 more than run 31: ``record``, which compares the run's figures with
-``runs/signoff.csv`` (19 of 19 items). The ECO slice's release run was
-started after it.
+``runs/signoff.csv`` (19 of 19 items). The ECO slice passed them too, from
+01:23 to 01:47::
+
+   SIGNOFF PASS counter_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 First attempt
 -------------

@@ -477,10 +477,22 @@ few picoseconds: the far row's scan inputs (-7.5 ps against -5 ps) and
 ``fill_credit`` (5.9 ps against 10 ps, marked "top" as for the other
 outputs). Flat timing across both levels still passes (+28.4 ps of setup
 at SS, +8.5 ps of hold at FF), because the top is timed against the
-slice's timing views, not its budgets. The paths behind the two setup
-misses have not been read. The budgets stay as they are until
-the slice is laid out again; the miss stands in ``signoff/pending`` under
-``slice_port_budgets``.
+slice's timing views, not its budgets. The miss stands in
+``signoff/pending`` under ``slice_port_budgets``.
+
+Run 33 set the budgets from these figures and laid out the slice and the
+top again three times. Each layout broke a budget that the one before had
+met. The top is laid out against the slice's real timing views, so when a
+budget rises the slice gets faster behind that pin, and the top's repair
+stops earlier and takes what the slice leaves: the fill data input of
+``u_slice_3`` went from 734.6 ps to 766.9, 782.9 and 803.4 ps as its budget
+went from 760 ps to 765, 795 and 795 ps. The credits, single wires that no
+constraint of the top holds, moved by 100 ps or more between layouts. The
+budgets therefore stay at run 19's figures. Holding them needs a timing
+model of the slice made from the budgets, for the top's layout only, so
+that the top's repair works to them; that model is not written. Chip
+integration should time the engine by the slice's own views and flat
+timing, which pass, and not by these budgets.
 
 .. list-table:: Setup, SS, run 31
    :header-rows: 1

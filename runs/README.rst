@@ -344,6 +344,16 @@ SRAMs add 5,793.5 um2.
      - 0 after detailed routing
      - 0
      - 12,133 (top)
+   * - 33
+     - 850db49
+     - both
+     - ``make signoff`` on a new machine, stopped after the slice sign-offs (both ``SIGNOFF PASS``), with run 31's figures; slice budgets set from run 31 in six trial layouts of the top, set back
+     - +26.6 (top, flow)
+     - 0
+     - +15.3 (top, flow)
+     - 0 after detailed routing
+     - not run
+     - 12,133 (top)
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
@@ -384,4 +394,5 @@ Records
 - *ECO names and the APB clock leaves* (run 30)
 - *Closure run with the ECO: make signoff from a clean checkout* (run 31)
 - *Release 1.0: the release bars on the build of run 31* (run 32)
+- *Slice budgets from the closure run, tried and set back* (run 33)
 - *RTL freeze and the die outline*

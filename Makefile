@@ -234,7 +234,37 @@ TOP_SETTINGS := flow/top/settings.tcl
 SLICE_LEF := $(SLICE_DIR)/$(SLICE).lef
 SLICE_LIB_SS := $(SLICE_DIR)/$(SLICE)_SS.lib
 SLICE_LIB_FF := $(SLICE_DIR)/$(SLICE)_FF.lib
-TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF)
+
+# Budget models of the slice, which the top's placement, tree and routing
+# stages time it by: its views at SS and FF with each port moved by the slack
+# that the slice alone has under its budgets (flow/top/budget_model.py). The
+# slacks come from the routed slice by its own constraints, in func mode for
+# every port and in shift mode for the scan ports' hold.
+SLICE_BUDGET_DIR := $(SLICE_DIR)/budget_model
+SLICE_BUDGET_LIBS := $(foreach corner,SS FF,$(foreach kind,max min,$(SLICE_BUDGET_DIR)/$(SLICE)_$(corner)_$(kind).lib))
+SLICE_BUDGET_ENV = SLICE_BUDGET_SS_MAX=$(SLICE_BUDGET_DIR)/$(SLICE)_SS_max.lib SLICE_BUDGET_SS_MIN=$(SLICE_BUDGET_DIR)/$(SLICE)_SS_min.lib \
+  SLICE_BUDGET_FF_MAX=$(SLICE_BUDGET_DIR)/$(SLICE)_FF_max.lib SLICE_BUDGET_FF_MIN=$(SLICE_BUDGET_DIR)/$(SLICE)_FF_min.lib
+
+$(SLICE_BUDGET_DIR)/budget_model.stamp: FORCE $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+	$(call stamp,$(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef $(SLICE_SDC) $(SLICE_LIB_SS) $(SLICE_LIB_FF) scripts/port_budgets.tcl flow/top/budget_model.py $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS),$(PNR_VERSION))
+
+$(SLICE_BUDGET_LIBS) &: $(SLICE_BUDGET_DIR)/budget_model.stamp
+	@for mode in func shift; do for corner in SS FF; do \
+	  log=$(SLICE_BUDGET_DIR)/slice_$${mode}_$$corner.log; \
+	  BUDGET_LEVEL=slice BUDGET_MODE=$$mode BUDGET_SLICE_SDC=$(SLICE_SDC) FLAT_CORNER=$$corner FLAT_DIR=$(SLICE_BUDGET_DIR) \
+	  FLAT_SLICE_NETLIST=$(SLICE_DIR)/final.v FLAT_SLICE_SPEF=$(SLICE_DIR)/final.spef \
+	    $(call check_layout,scripts/port_budgets.tcl,$$log) || { tail -3 $$log; exit 1; }; \
+	  grep -q '^port_budgets: all passed' $$log || { tail -3 $$log; exit 1; }; \
+	done; done
+	for corner in SS FF; do \
+	  python3 flow/top/budget_model.py --lib $(SLICE_DIR)/$(SLICE)_$$corner.lib --kind max \
+	    --slacks $(SLICE_BUDGET_DIR)/slice_func_$$corner.tsv --out $(SLICE_BUDGET_DIR)/$(SLICE)_$${corner}_max.lib || exit 1; \
+	  python3 flow/top/budget_model.py --lib $(SLICE_DIR)/$(SLICE)_$$corner.lib --kind min \
+	    --slacks $(SLICE_BUDGET_DIR)/slice_func_$$corner.tsv --shift-slacks $(SLICE_BUDGET_DIR)/slice_shift_$$corner.tsv \
+	    --out $(SLICE_BUDGET_DIR)/$(SLICE)_$${corner}_min.lib || exit 1; \
+	done
+
+TOP_LAYOUT_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SS=$(SLICE_LIB_SS) SLICE_LIB_FF=$(SLICE_LIB_FF) $(SLICE_BUDGET_ENV)
 
 # The top's layout always reads the slice's abstract and its SS view.
 TOP_LAYOUT_ALLOW =
@@ -271,8 +301,8 @@ $(TOP_DIR)/floorplan.odb $(TOP_DIR)/floorplan.def &: $(TOP_DIR)/floorplan.stamp
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/strip.tcl flow/top/interface_report.tcl flow/common/scan_stitch.tcl \
   flow/common/timing_report.tcl $(TOP_SETTINGS) $(wildcard $(FLOW_HOOKS)/repair_settings.tcl)
 
-$(TOP_DIR)/place.stamp: FORCE $(TOP_DIR)/floorplan.odb $(SLICE_LIB_SS)
-	$(call stamp,$(TOP_DIR)/floorplan.odb $(SLICE_LIB_SS) $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place*.tcl),$(PNR_VERSION))
+$(TOP_DIR)/place.stamp: FORCE $(TOP_DIR)/floorplan.odb $(SLICE_BUDGET_LIBS)
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(SLICE_BUDGET_LIBS) $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(wildcard $(FLOW_HOOKS)/place*.tcl),$(PNR_VERSION))
 
 $(TOP_DIR)/place.odb $(TOP_DIR)/place.def &: $(TOP_DIR)/place.stamp
 	$(TOP_LAYOUT_ENV) $(call layout,flow/top/place.tcl,$(TOP_DIR)/place.log,$(TOP_LAYOUT_ALLOW))
@@ -292,10 +322,10 @@ clean-top:
 
 # Top back end: clock tree, routing, fill and GDS, and the bumps for sign-off.
 # Hold is repaired at SS and FF, so these stages read both corners, the
-# slices by their view at each.
+# slices by their budget models at each.
 TOP_BACK_SCRIPTS := flow/top/corners.tcl flow/common/corners.tcl flow/top/strip.tcl flow/top/interface_report.tcl \
   flow/common/timing_report.tcl flow/common/stage_report.tcl $(TOP_SETTINGS) $(wildcard $(FLOW_HOOKS)/repair_settings.tcl)
-TOP_BACK_LIBS := $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS) $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+TOP_BACK_LIBS := $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS) $(SLICE_BUDGET_LIBS)
 
 .PHONY: cts-top route-top final-top gds-top bumps-top
 
@@ -308,7 +338,7 @@ bumps-top: flow/top/bumps.toml
 # Clock tree and the timing repair behind it
 TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/scan_restitch.tcl
 
-$(TOP_DIR)/cts.stamp: FORCE $(TOP_DIR)/place.odb $(SLICE_LIB_SS) $(SLICE_LIB_FF)
+$(TOP_DIR)/cts.stamp: FORCE $(TOP_DIR)/place.odb $(SLICE_BUDGET_LIBS)
 	$(call stamp,$(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_CTS_SCRIPTS) $(TOP_BACK_SCRIPTS) $(TOP_BACK_LIBS) $(wildcard $(FLOW_HOOKS)/top_tree.tcl $(FLOW_HOOKS)/top_reports.tcl),$(PNR_VERSION))
 
 $(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.stamp

@@ -525,6 +525,34 @@ fixed in the flow, and the run that shows the fix is named.
      - The stamp lists the three scripts. Runs 27 and 31 started from an
        empty build folder, so neither was affected.
      - run 30, whose stage was redone by the change to the balance script
+   * - R52
+     - Slice budgets set from the flat figures of one top layout break on
+       the next. The top is laid out against the slice's real timing views,
+       so a higher budget makes the slice faster behind the pin and the
+       top's repair takes the difference: ``u_slice_3``'s fill data took
+       734.6 to 803.4 ps over four layouts as its budget rose from 760 to
+       795 ps (run 33).
+     - moderate
+     - The top's placement, tree and routing time the slices by budget
+       models: the slice's views with each port moved by the slack that the
+       slice alone has under its budgets (*Top-level layout*, Slice budget
+       models). The budgets stay as they were. On a trial layout every
+       interface met its budget with 27.8 ps or more.
+     - ``make port-budgets``, runs 31, 33 and 34
+   * - R53
+     - The enable of the hot-page queue's north clock gate has about 50 ps
+       from ``hot_ready``, because the gate's clock arrives about 300 ps
+       before its registers', and the placement, on ideal clocks, does not
+       see it. It is the top's worst path in run 31 (+26.6 ps) and missed by
+       53.2 ps in a trial layout with another slice.
+     - moderate
+     - Each clock gate's balance chain stands in front of its clock input
+       instead of behind its output, so the gate is clocked only its own
+       tree's delay before its registers. Moving the gate and its enable
+       next to the port instead did not beat run 31, because the port
+       registers fill the rows there. On a trial layout the top's worst
+       setup went to +55.2 ps.
+     - top's flow timing and sign-off slack group, runs 31, 33 and 34
 
 Found in the ECO of the late change
 -----------------------------------

@@ -3,11 +3,15 @@
 # The tree builder balances each tap net for itself. The clock gates' trees
 # and the slices' own insertion lie outside that, so the branches are evened
 # out here, on the global route's parasitics. Each branch gets a chain of
-# delay buffers at its root: each clock gate and the ungated registers' tap
-# behind their output, the slices in common in front of their root, and each
-# slice behind its own driver. A chain behind its root leaves the trunk's
-# nets alone, because a new load on one of them had the global route take a
-# slower way. The chains are trimmed by the threshold of their buffers.
+# delay buffers at its root: each clock gate in front of its clock input, the
+# ungated registers' tap behind its output, the slices in common in front of
+# their root, and each slice behind its own driver. In front of a gate, the
+# chain clocks the gate nearly as late as its registers, so that an enable
+# from a port keeps the cycle: behind it, the gate's clock came about 300 ps
+# early and left hot_ready about 50 ps to reach the gate. A chain behind the
+# tap leaves the trunk's nets alone, because a new load on one of them had
+# the global route take a slower way. The chains are trimmed by the
+# threshold of their buffers.
 
 # Late arrival at SS. It carries the constraints' late derate of 5%, so the
 # slices' own insertion is scaled by the same.
@@ -72,8 +76,8 @@ proc slices_arrival {} {
 }
 
 # Chains by root, nearest the root first. A new buffer goes next to the
-# root, at the middle threshold: in front of the slices' root, behind any
-# other.
+# root, at the middle threshold: in front of the slices' root and of a clock
+# gate, behind the ungated tap and a slice's own driver.
 set chains [dict create]
 set delay_count 0
 proc lengthen {root_name count} {
@@ -83,13 +87,13 @@ proc lengthen {root_name count} {
     for {set step 0} {$step < $count} {incr step} {
         set name clk_delay_$delay_count
         incr delay_count
-        if {$root_name eq "clk_slice_root"} {
-            set root [$inst findITerm A]
+        if {$root_name eq "clk_slice_root" || [$inst findITerm GCLK] ne "NULL"} {
+            set root [$inst findITerm [expr {$root_name eq "clk_slice_root" ? "A" : "CLK"}]]
             set net [$root getNet]
             $root disconnect
             $root connect [place_clock_buffer $name [lindex $clock_delay_cells 1] $net $x $y]
         } else {
-            set root [$inst findITerm [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
+            set root [$inst findITerm Y]
             set net [$root getNet]
             $root disconnect
             set feed [odb::dbNet_create $block "${name}_in"]
@@ -101,21 +105,32 @@ proc lengthen {root_name count} {
     }
 }
 
-# Takes the buffer nearest the root out of a chain behind its root
+# Takes the buffer nearest the root out of a chain, in front of a clock gate
+# or behind a buffer
 proc shorten {root_name} {
     global block chains
     set name [lindex [dict get $chains $root_name] 0]
     set inst [$block findInst $name]
-    set feed [[$inst findITerm A] getNet]
-    set net [[$inst findITerm Y] getNet]
-    set root [[$feed getFirstOutput] getInst]
-    set output [$root findITerm [expr {[$root findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]]
-    foreach iterm [list [$inst findITerm A] [$inst findITerm Y] $output] {
-        $iterm disconnect
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set root [$block findInst $root_name]
+    if {[$root findITerm GCLK] ne "NULL"} {
+        set clock [$root findITerm CLK]
+        foreach iterm [list [$inst findITerm A] [$inst findITerm Y] $clock] {
+            $iterm disconnect
+        }
+        $clock connect $input
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    } else {
+        set tap [$root findITerm Y]
+        foreach iterm [list [$inst findITerm A] [$inst findITerm Y] $tap] {
+            $iterm disconnect
+        }
+        $tap connect $output
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $input
     }
-    $output connect $net
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $feed
     dict set chains $root_name [lrange [dict get $chains $root_name] 1 end]
 }
 
@@ -167,7 +182,9 @@ estimate_parasitics -global_routing
 
 # The latest branch without a chain sets the mark, counting the latest slice
 # rather than their mean, so that a common delay leaves none of them after
-# it.
+# it. A chain in front of a clock gate loads its group's net, which can move
+# the latest gate early enough to get a chain too; once every branch has one,
+# the mark stays where it was.
 proc mark_now {} {
     global branches chains
     set mark ""
@@ -196,7 +213,10 @@ puts [format "Clock balance: mark %.1f ps, late at SS" $mark]
 # no threshold is left. A slice's own chain waits until the slices' common
 # one is done.
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-    set mark [expr {max($mark, [mark_now])}]
+    set now [mark_now]
+    if {$now ne ""} {
+        set mark [expr {max($mark, $now)}]
+    }
     set work [dict create]
     set common_need [expr {$mark - [slices_arrival]}]
     if {$common_need > $clock_delay_step / 2.0} {

@@ -8,11 +8,8 @@ read_db $out/floorplan.odb
 foreach lib $::env(FLOW_LIBS_SS) {
     read_liberty $lib
 }
-set slice_model "no slice timing model, so paths into and out of the slices are not timed"
-if {[info exists ::env(SLICE_LIB_SS)] && [file exists $::env(SLICE_LIB_SS)]} {
-    read_liberty $::env(SLICE_LIB_SS)
-    set slice_model "slices by [file tail $::env(SLICE_LIB_SS)]"
-}
+read_liberty $::env(SLICE_BUDGET_SS_MAX)
+set slice_model "slices by their budget model"
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]

@@ -536,8 +536,8 @@ fixed in the flow, and the run that shows the fix is named.
      - The top's placement, tree and routing time the slices by budget
        models: the slice's views with each port moved by the slack that the
        slice alone has under its budgets (*Top-level layout*, Slice budget
-       models). The budgets stay as they were. On a trial layout every
-       interface met its budget with 27.8 ps or more.
+       models). The budgets stay as they were. On run 34 every interface
+       met its budget with 21.1 ps or more.
      - ``make port-budgets``, runs 31, 33 and 34
    * - R53
      - The enable of the hot-page queue's north clock gate has about 50 ps
@@ -550,8 +550,8 @@ fixed in the flow, and the run that shows the fix is named.
        instead of behind its output, so the gate is clocked only its own
        tree's delay before its registers. Moving the gate and its enable
        next to the port instead did not beat run 31, because the port
-       registers fill the rows there. On a trial layout the top's worst
-       setup went to +55.2 ps.
+       registers fill the rows there. On run 34 the top's worst setup in
+       the flow went from +26.6 to +55.2 ps.
      - top's flow timing and sign-off slack group, runs 31, 33 and 34
 
 Found in the ECO of the late change

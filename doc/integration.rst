@@ -482,17 +482,13 @@ slice's timing views, not its budgets. The miss stands in
 
 Run 33 set the budgets from these figures and laid out the slice and the
 top again three times. Each layout broke a budget that the one before had
-met. The top is laid out against the slice's real timing views, so when a
-budget rises the slice gets faster behind that pin, and the top's repair
-stops earlier and takes what the slice leaves: the fill data input of
+met. The top was laid out against the slice's real timing views, so when a
+budget rose the slice got faster behind that pin, and the top's repair
+stopped earlier and took what the slice left: the fill data input of
 ``u_slice_3`` went from 734.6 ps to 766.9, 782.9 and 803.4 ps as its budget
-went from 760 ps to 765, 795 and 795 ps. The credits, single wires that no
-constraint of the top holds, moved by 100 ps or more between layouts. The
-budgets therefore stay at run 19's figures. Holding them needs a timing
-model of the slice made from the budgets, for the top's layout only, so
-that the top's repair works to them; that model is not written. Chip
-integration should time the engine by the slice's own views and flat
-timing, which pass, and not by these budgets.
+went from 760 ps to 765, 795 and 795 ps. The budgets went back to the
+figures above, and the top's layout now times the slices by budget models
+instead (*Top-level layout*, Slice budget models).
 
 .. list-table:: Setup, SS, run 31
    :header-rows: 1
@@ -683,6 +679,207 @@ timing, which pass, and not by these budgets.
      - 0
      - 18.6
      - -32.0 (top)
+
+Against the budget models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top of run 34 (commit 0b793c4) was placed, clocked and routed against
+the slice's budget models, with the slice of run 31 unchanged. ``make
+port-budgets`` on it gives the figures below in the same form. Every
+interface holds its budget in both rows: the least setup slack is the near
+row's fill data with 55.2 ps, and the least hold slack the near row's
+``fill_credit`` with 21.1 ps. Output minima marked "top" are left to the
+top's own hold repair, as before.
+
+.. list-table:: Setup, SS, run 34
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - near row
+     - far row
+     - maximum
+     - slack, near
+     - slack, far
+   * - request
+     - input
+     - 524.2
+     - 538.5
+     - 660
+     - 135.8
+     - 121.5
+   * - request
+     - output
+     - 241.5
+     - 273.7
+     - 430
+     - 188.5
+     - 156.3
+   * - fill request
+     - input
+     - 412.2
+     - 417.4
+     - 570
+     - 157.8
+     - 152.6
+   * - fill request
+     - output
+     - 579.5
+     - 610.6
+     - 735
+     - 155.5
+     - 124.4
+   * - fill data
+     - input
+     - 704.8
+     - 613.8
+     - 760
+     - 55.2
+     - 146.2
+   * - fill data
+     - output
+     - 331.9
+     - 313.8
+     - 505
+     - 173.1
+     - 191.2
+   * - write-back
+     - input
+     - 322.6
+     - 442.0
+     - 580
+     - 257.4
+     - 138.0
+   * - write-back
+     - output
+     - 496.9
+     - 521.8
+     - 635
+     - 138.1
+     - 113.2
+   * - ``tag_error``
+     - output
+     - 427.2
+     - 436.0
+     - 645
+     - 217.8
+     - 209.0
+   * - ``rst_n``
+     - input
+     - 278.6
+     - 351.0
+     - 485
+     - 206.4
+     - 134.0
+   * - scan, shift mode
+     - input
+     - 4,611.8
+     - 4,600.6
+     - 5,530
+     - 918.2
+     - 929.4
+   * - scan, shift mode
+     - output
+     - 4,456.5
+     - 4,431.4
+     - 4,825
+     - 368.5
+     - 393.6
+
+.. list-table:: Hold, worse of FF and SS, run 34
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - near row
+     - far row
+     - minimum
+     - slack, near
+     - slack, far
+   * - request
+     - input
+     - 57.8
+     - 99.6
+     - 30
+     - 27.8
+     - 69.6
+   * - request
+     - output
+     - -56.0
+     - 20.5
+     - 0
+     - -56.0 (top)
+     - 20.5
+   * - fill request
+     - input
+     - 99.2
+     - 132.3
+     - 50
+     - 49.2
+     - 82.3
+   * - fill request
+     - output
+     - -19.8
+     - 29.7
+     - 0
+     - -19.8 (top)
+     - 29.7
+   * - fill data
+     - input
+     - 65.6
+     - 92.3
+     - 35
+     - 30.6
+     - 57.3
+   * - fill data
+     - output
+     - 31.1
+     - 49.0
+     - 10
+     - 21.1
+     - 39.0
+   * - write-back
+     - input
+     - 65.0
+     - 123.1
+     - 30
+     - 35.0
+     - 93.1
+   * - write-back
+     - output
+     - -60.7
+     - -56.6
+     - 0
+     - -60.7 (top)
+     - -56.6 (top)
+   * - ``tag_error``
+     - output
+     - -40.5
+     - 47.9
+     - 0
+     - -40.5 (top)
+     - 47.9
+   * - ``rst_n``
+     - input
+     - 47.6
+     - 95.2
+     - 15
+     - 32.6
+     - 80.2
+   * - scan, shift mode
+     - input
+     - 65.8
+     - 24.6
+     - -5
+     - 70.8
+     - 29.6
+   * - scan, shift mode
+     - output
+     - 35.4
+     - -15.2
+     - 0
+     - 35.4
+     - -15.2 (top)
 
 The late change (ECO)
 ---------------------

@@ -354,10 +354,22 @@ SRAMs add 5,793.5 um2.
      - 0 after detailed routing
      - not run
      - 12,133 (top)
+   * - 34
+     - 0b793c4
+     - both, ECO included
+     - ``make signoff`` from a clean checkout, the top laid out against the slice budget models with late-clocked gates: slice and ECO slice ``SIGNOFF PASS``, top ``SIGNOFF OPEN`` on slew (92 pins at SS); every slice budget held
+     - +72.5
+     - 0
+     - +4.5
+     - 0 after detailed routing
+     - 0
+     - 12,179 (top)
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
-figures are those of run 31 for all four configurations.
+figures are those of run 34 for the slice, the ECO slice and the top, and
+run 31's for the engine with the ECO slice, whose run 34 sign-off was still
+going when this was written.
 
 Records
 -------
@@ -395,4 +407,5 @@ Records
 - *Closure run with the ECO: make signoff from a clean checkout* (run 31)
 - *Release 1.0: the release bars on the build of run 31* (run 32)
 - *Slice budgets from the closure run, tried and set back* (run 33)
+- *Closure run with the slice budget models and late-clocked gates* (run 34)
 - *RTL freeze and the die outline*

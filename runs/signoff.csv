@@ -4,19 +4,19 @@ counter_engine,bench_fill_resp_ready_percent,100
 counter_engine,bench_fills_per_1000_cycles,298
 counter_engine,bench_miss_rate_percent,10
 counter_engine,bench_sustained_increments_per_1000_cycles,3125
-counter_engine,cell_area_um2,12132.5
+counter_engine,cell_area_um2,12179.4
 counter_engine,core_area_um2,239304
 counter_engine,die_area_um2,241466
 counter_engine,excepted_endpoints,341
 counter_engine,exceptions,8
-counter_engine,hold_slack_ns,0.009534
+counter_engine,hold_slack_ns,0.004459
 counter_engine,max_delays_ns,1
 counter_engine,period_ns,1
-counter_engine,power_mw,362.474
-counter_engine,setup_slack_ns,0.026731
+counter_engine,power_mw,362.844
+counter_engine,setup_slack_ns,0.072518
 counter_engine,synth_cells,35016
-counter_engine,timed_endpoints,77846
-counter_engine,wire_length_um,2.04736e+06
+counter_engine,timed_endpoints,77958
+counter_engine,wire_length_um,2.0256e+06
 counter_engine-eco,bench_cycles,59667
 counter_engine-eco,bench_fill_resp_ready_percent,100
 counter_engine-eco,bench_fills_per_1000_cycles,298

@@ -40,7 +40,9 @@ view lies, how it is made and what it has been checked against.
      - the slice's: the top's sign-off times the top with it, and flat
        timing of both netlists with the flow's parasitics came within 2 ps
        of that in run 31 (setup +26.7 against +28.4 ps at SS, hold +9.5
-       against +8.5 ps at FF); the top's: nothing reads it
+       against +8.5 ps at FF); in run 34 the flat worst setup (+38.9 ps)
+       is a tag SRAM path inside the slices, and the top's own worst in
+       sign-off is +72.5 ps; the top's: nothing reads it
    * - netlist
      - ``build/slice/final.v``; ``build/top/final.v``
      - the router's Verilog writer, without fill and taps
@@ -932,9 +934,9 @@ configurations are ``signoff/counter_slice_eco.toml`` and
 frozen design. The slice's has a ``[frozen]`` table against the frozen
 slice; the top's layout is the frozen one itself. ``make signoff`` runs
 both, and ``make checks-eco`` shifts every scan chain through the ECO slice
-and times the frozen top with the ECO slice flat. In run 31 the ECO slice
+and times the frozen top with the ECO slice flat. In run 34 the ECO slice
 gave ``SIGNOFF PASS`` with 868 cells added and 8 removed, none moved or
-resized, and flat timing with it gave +14.3 ps of setup at SS and +8.5 ps
+resized, and flat timing with it gave +14.3 ps of setup at SS and +3.7 ps
 of hold at FF. The ECO stage itself is described in *Slice: the late change
 as an ECO*.
 

@@ -66,8 +66,12 @@ Sign-off
    SIGNOFF PASS counter_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS counter_slice-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN counter_engine (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN counter_engine-eco (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The slices' figures are run 31's. The top, timed in sign-off by the slice's
+The run started at 05:42 and ended at 08:56. The slices' figures are run
+31's, and the engine with the ECO slice has the top's to 0.01 ps and 0.01%
+(setup +72.5 ps, hold +4.5 ps, drop 1.02%, DRC 0, the same slew pins). The
+top, timed in sign-off by the slice's
 real views, has more setup slack and less hold slack than in run 31, and
 the same open group::
 

@@ -367,9 +367,7 @@ SRAMs add 5,793.5 um2.
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
-figures are those of run 34 for the slice, the ECO slice and the top, and
-run 31's for the engine with the ECO slice, whose run 34 sign-off was still
-going when this was written.
+figures are those of run 34 for all four configurations.
 
 Records
 -------

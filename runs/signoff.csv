@@ -22,19 +22,19 @@ counter_engine-eco,bench_fill_resp_ready_percent,100
 counter_engine-eco,bench_fills_per_1000_cycles,298
 counter_engine-eco,bench_miss_rate_percent,10
 counter_engine-eco,bench_sustained_increments_per_1000_cycles,3125
-counter_engine-eco,cell_area_um2,12132.5
+counter_engine-eco,cell_area_um2,12179.4
 counter_engine-eco,core_area_um2,239304
 counter_engine-eco,die_area_um2,241466
 counter_engine-eco,excepted_endpoints,341
 counter_engine-eco,exceptions,8
-counter_engine-eco,hold_slack_ns,0.009538
+counter_engine-eco,hold_slack_ns,0.00446
 counter_engine-eco,max_delays_ns,1
 counter_engine-eco,period_ns,1
-counter_engine-eco,power_mw,362.632
-counter_engine-eco,setup_slack_ns,0.026731
+counter_engine-eco,power_mw,363.002
+counter_engine-eco,setup_slack_ns,0.072518
 counter_engine-eco,synth_cells,35016
-counter_engine-eco,timed_endpoints,77846
-counter_engine-eco,wire_length_um,2.04736e+06
+counter_engine-eco,timed_endpoints,77958
+counter_engine-eco,wire_length_um,2.0256e+06
 counter_slice,bench_cycles,59667
 counter_slice,bench_fill_resp_ready_percent,100
 counter_slice,bench_fills_per_1000_cycles,298

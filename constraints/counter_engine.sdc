@@ -140,8 +140,8 @@ if {$mode eq "flow"} {
 }
 
 # Resets. rst_n and apb_rst_n are asynchronous and only reach the flops of
-# their own reset synchroniser, which retimes the release, and in shift mode
-# the bypass behind it. They are timed in their own clock from the mean
+# reset synchronisers, which retime the release, and in shift mode the bypass
+# behind them. They are timed in their own clock from the mean
 # clock arrival, like the ports' budgets: the release as a recovery check at
 # the synchroniser, within one period of a 100 ps budget outside, and the
 # zero minimum keeps the removal and hold checks.
@@ -149,6 +149,10 @@ set_input_delay {*}$clk_outside -max 100 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside -max 100 [get_ports apb_rst_n]
 set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
+
+# rst_n also has a synchroniser in the apb_clk domain, which holds an APB
+# access while the clk domain is in reset. That path is a crossing into
+# apb_clk and keeps the crossing bound below.
 
 # Crossings between clk and apb_clk. The APB request and acknowledge pass
 # two-flop synchronisers, and the handshake holds address, write data and

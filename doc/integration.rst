@@ -138,7 +138,7 @@ In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at
 100 MHz. There are 37 chains, four per slice, four in the top's ``clk``
 domain and one in its ``apb_clk`` domain, and no chain mixes the domains.
 Every stage of a chain inverts, because the library's scan flop has only an
-inverted output. ``scan_mode`` bypasses both reset synchronisers. Clock
+inverted output. ``scan_mode`` bypasses the three reset synchronisers. Clock
 gates take their test enable from ``scan_en``.
 
 Each slice also holds four spare scan flops for the late change, on no chain.

@@ -421,8 +421,8 @@ slices stand in two rows of four, all R0, 11.232 um apart between columns
 and 9.72 um between the rows. The north band, 61.02 um above the near row,
 holds the port registers, steer, the fill and write-back merges and the
 sweep, and the ``clk`` reset synchroniser. The south strip, 12.96 um under
-the far row, holds the APB slave, its reset synchroniser and the buffers of
-the south pins.
+the far row, holds the APB slave, the two reset synchronisers of the
+``apb_clk`` domain and the buffers of the south pins.
 
 No cell can stand over a slice. Wires between the strip and the band, and
 from a far slice's north pins to the band, therefore run 170 to 340 um on
@@ -524,7 +524,13 @@ write, holds the read data and raises the acknowledge, which returns through a
 synchroniser. The APB side then ends the access and drops the request, and the
 ``clk`` side drops the acknowledge. Address, data and read data are held
 stable while they cross. The ``clk`` side's flops are cleared by ``rst_n``,
-so a pending access is performed after that reset ends.
+so a pending access is performed after that reset ends. An acknowledge can
+still be crossing when ``rst_n`` falls, so the APB side also takes ``rst_n``
+through a synchroniser of its own and ends no access while it is low. The
+request then stays up through the reset, and the ``clk`` side takes it again
+once it is out of reset. An access whose ``apb_pready`` is already high
+when ``rst_n`` falls ends at the next ``apb_clk`` edge with its result from
+before the reset.
 
 Clocks, resets and modes
 ------------------------
@@ -544,9 +550,11 @@ Clocks, resets and modes
 
 ``rst_n`` and ``apb_rst_n`` are each synchronised in their own domain by a
 ``reset_sync`` (asynchronous assertion, two-flop release), which ``scan_mode``
-bypasses. Every other flop has a synchronous reset, because ASAP7's scan flop
-has none. The ``apb_clk`` synchroniser sits in the south strip beside its
-pin, and the APB slave, also in the strip, takes its output directly. The
+bypasses. ``rst_n`` has a second ``reset_sync`` in the ``apb_clk`` domain,
+whose only load is the term that ends an APB access. Every other flop has a
+synchronous reset, because ASAP7's scan flop has none. Both ``apb_clk``
+synchronisers sit in the south strip beside their pins, and the APB slave,
+also in the strip, takes their outputs directly. The
 ``clk`` synchroniser sits in the north band on a leaf of the band's clock
 tree, so it is clocked with the other port registers. ``rst_n`` reaches it
 through the strip's and the channel's repeaters in about 400 ps, which the

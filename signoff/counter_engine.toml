@@ -128,6 +128,20 @@ scheme = "synchroniser"
 from = ["u_apb_slave.request", "u_registers.acknowledge"]
 reason = "APB request into clk and its acknowledge back, each through two flops"
 
+# rst_n into the apb_clk domain, where the APB slave holds an access while
+# the clk domain is in reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_apb_sync.*"]
+reason = "rst_n reaches the apb_clk domain only through its own reset synchroniser there"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "shift mode bypasses the reset synchronisers, and the tester holds rst_n high while it shifts"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.request_write", "u_apb_slave.request_data", "u_apb_slave.request_address", "u_registers.error", "u_registers.read_data"]

@@ -61,8 +61,8 @@ set bump_pitch 50.0
 set bump_size 16.0
 set supply_layer M9
 
-# Placement. The south strip takes the APB slave, its reset synchroniser
-# and what feeds only them; everything else is placed in the north band,
+# Placement. The south strip takes the APB slave, both reset synchronisers
+# in the apb_clk domain and what feeds only them; everything else is placed in the north band,
 # apart from one repeater on each net across the channel between the slice
 # rows. Synthesis gives one tie cell of each kind, and the placement gives
 # each constant pin its own beside it.
@@ -71,7 +71,7 @@ set supply_layer M9
 # port registers (run 16), and its leaf hung from the band's tree by a wire
 # back across the die.
 set place_density 0.55
-set strip_seeds {u_apb_slave.* u_apb_reset_sync.*}
+set strip_seeds {u_apb_slave.* u_apb_reset_sync.* u_clk_reset_apb_sync.*}
 set crossing_buffer BUFx16f_ASAP7_75t_R
 set channel_buffer BUFx16f_ASAP7_75t_R
 set far_row_buffer BUFx16f_ASAP7_75t_R

@@ -2,9 +2,12 @@
 // registers and raised as a request toward the clk domain; the acknowledge
 // comes back through a synchroniser, and the read data is taken and the
 // access ended. A new access starts only after the acknowledge has dropped.
+// While the clk domain is in reset an access is held, and it ends only after
+// the clk side has performed it again out of reset.
 module apb_slave (
     input  wire        apb_clk,
     input  wire        reset_n,
+    input  wire        clk_reset_n,
     input  wire        apb_psel,
     input  wire        apb_penable,
     input  wire        apb_pwrite,
@@ -33,7 +36,11 @@ module apb_slave (
     // The access phase stays up while pready is low. pready is high for one
     // cycle, and the access ends with that cycle, so it must not start again.
     wire start = apb_psel & apb_penable & ~apb_pready & ~request & ~acknowledge_synced;
-    wire done = request & acknowledge_synced;
+
+    // An acknowledge may still be crossing when rst_n falls, and the register
+    // it answers for is then cleared. Holding the access until the clk domain
+    // is out of reset keeps the request up, so the clk side takes it again.
+    wire done = request & acknowledge_synced & clk_reset_n;
 
     // Holding registers are not reset: an access that the clk domain is still
     // performing must never see them change under it.

@@ -74,6 +74,16 @@ module counter_engine (
         .reset_n       (apb_reset_n)
     );
 
+    // rst_n as seen by the APB side
+    wire clk_reset_apb_n;
+
+    reset_sync u_clk_reset_apb_sync (
+        .clk           (apb_clk),
+        .async_reset_n (rst_n),
+        .scan_mode     (scan_mode),
+        .reset_n       (clk_reset_apb_n)
+    );
+
     // The band takes the synchroniser's output through one register, so that
     // the synchroniser does not have to reach the whole band within one cycle.
     reg reset_n;
@@ -271,6 +281,7 @@ module counter_engine (
     apb_slave u_apb_slave (
         .apb_clk         (apb_clk),
         .reset_n         (apb_reset_n),
+        .clk_reset_n     (clk_reset_apb_n),
         .apb_psel        (apb_psel),
         .apb_penable     (apb_penable),
         .apb_pwrite      (apb_pwrite),

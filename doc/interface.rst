@@ -230,11 +230,12 @@ every increment is counted and the sum does not depend on the order.
 
 Samples of one cycle that name the same page are combined into one request, so
 a stream of accesses to one cached page is counted at up to four per cycle.
-While a page's line is being fetched, about 210 samples of one counter are
-held for it; further samples of that counter wait for the fill.
+While a page's line is being fetched, the lanes accept at least 210 samples
+of one counter (105 writes with the late change). How many more they take
+before later samples of it wait at the lanes is free.
 
 ``sample<n>_ready`` is low while ``rst_n`` is asserted (from the edges that
-*Resets* gives), and for about 80 cycles after it is released, while every
+*Resets* gives), and for at most 80 cycles after it is released, while every
 slice clears its tags.
 
 The engine keeps up with three samples per cycle on average at a 10% miss
@@ -353,8 +354,11 @@ finished before it, and a report carries that value in 22 bits. ``EPOCH``
 is incremented when ``BUSY`` falls. ``SWEEP_BASE``, ``SWEEP_COUNT`` and
 ``KEEP`` are taken at the start, so writing them during a sweep affects only
 the next one. ``THRESHOLD`` is read as each counter is compared, so a write
-during a sweep applies to the counters compared after it. A write to ``CONTROL.START`` while a sweep runs is ignored. A held
-``hot_ready`` slows the sweep and nothing else.
+during a sweep applies to the counters compared after it. A write to
+``CONTROL.START`` while a sweep runs is ignored. A held ``hot_ready`` slows
+the sweep and nothing else. With ``hot_ready`` low, a sweep of at most eight
+reports ends, one of nine may end, and one of ten or more waits for
+``hot_ready``.
 
 Hot-page reports
 ----------------
@@ -368,11 +372,13 @@ Registers
 ---------
 
 The APB slave takes 32-bit accesses at word addresses. Each access is carried
-to the ``clk`` domain and back, so it takes about eight ``apb_clk`` cycles.
+to the ``clk`` domain and back, so an access takes five ``apb_clk`` cycles
+from its setup phase to ``apb_pready``, and at most eight outside resets.
 Every register lives in the ``clk`` domain. An access to an address not listed
 ends with ``apb_pslverr`` high; a read then returns 0 and a write changes
 nothing. A write to a read-only register is ignored and ends without an
-error.
+error. Bits that the table does not list read as 0, and writes to them are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +468,9 @@ from before the reset.
   until there is something to send);
 - leaves an APB access pending. It ends once the ``clk`` domain is out of
   reset, and acts on the registers after their reset. An access that had
-  already acted before the reset then acts again.
+  already acted before the reset then acts again. An access whose
+  ``apb_pready`` is already high when ``rst_n`` falls ends at the next
+  ``apb_clk`` edge, with its result from before the reset.
 
 ``apb_rst_n`` alone:
 
@@ -500,9 +508,10 @@ and a read sample 1. Everything else on this page holds for it unchanged.
    * - counter saturates at
      - 65,535
      - 65,535, after 32,768 writes alone
-   * - samples of one counter held while its line is fetched
-     - about 210
-     - about 210 reads, or about 105 writes
+   * - samples of one counter that the lanes accept while its line is
+       fetched (more is free)
+     - at least 210
+     - at least 210 reads, or at least 105 writes
 
 A counter's value is the DRAM copy plus the weight of every sample that the
 engine has accepted for it and not yet written back, and the addition

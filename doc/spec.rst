@@ -697,7 +697,7 @@ A sweep operation that misses holds its record buffer for a fill latency,
 about 200 cycles from issue to the end of the histogram, so four operations
 outstanding sweep about one line in 50 cycles when every line misses: about
 0.1 s for all 2M lines at 1.0 GHz. Lines that hit go at the rate of the
-histogram, one line in 32 cycles for each record buffer in use.
+histogram, one line in 33 cycles.
 
 Cells
 ~~~~~

@@ -244,17 +244,27 @@ for {set chain 0} {$chain < [llength $indexes]} {incr chain} {
         lassign [inst_center [lindex $flops end]] x y
     }
 
-    # No chain ends on a synchroniser's first stage: the last leaf gives up
-    # another flop for the end.
-    set end [expr {[llength $order] - 1}]
-    set last_leaf [lindex $order end 1]
-    while {$end >= 0 && [lindex $order $end 1] eq $last_leaf && [first_stage [lindex $order $end 0]]} {
-        incr end -1
+    # No leaf ends on a synchroniser's first stage, because its output would
+    # then feed a lockup latch or scan_out besides its second stage. The
+    # leaf's last other flop moves behind it.
+    for {set i 0} {$i < [llength $order]} {incr i} {
+        set leaf [lindex $order $i 1]
+        if {$i + 1 < [llength $order] && [lindex $order [expr {$i + 1}] 1] eq $leaf} {
+            continue
+        }
+        if {![first_stage [lindex $order $i 0]]} {
+            continue
+        }
+        set other $i
+        while {$other >= 0 && [lindex $order $other 1] eq $leaf && [first_stage [lindex $order $other 0]]} {
+            incr other -1
+        }
+        if {$other < 0 || [lindex $order $other 1] ne $leaf} {
+            error "a leaf of chain $index holds only synchroniser first stages"
+        }
+        set moved [lindex $order $other]
+        set order [linsert [lreplace $order $other $other] $i $moved]
     }
-    if {$end < 0 || [lindex $order $end 1] ne $last_leaf} {
-        error "chain $index would end on a synchroniser's first stage"
-    }
-    set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
     # Links: QN to the next SI within a leaf, through a lockup latch from one
     # leaf to the next

@@ -46,6 +46,8 @@ module port_checker (
   int reset_edges = 0;
   int release_edges = 1 << 30;
   int apb_reset_edges = 0;
+  bit core_reset_at_apb_edge = 0;
+  logic apb_pready_before = 0;
   int unsigned failures = 0;
 
   // previous edge, for the hold rules
@@ -182,8 +184,10 @@ module port_checker (
   end
 
   // APB side
-  always @(posedge apb_clk)
+  always @(posedge apb_clk) begin
     apb_reset_edges = apb_rst_n ? 0 : apb_reset_edges + 1;
+    core_reset_at_apb_edge = !rst_n;
+  end
 
   always @(posedge apb_rst_n)
     apb_armed = 1;
@@ -193,6 +197,11 @@ module port_checker (
       fail("apb_pready high while apb_rst_n is held");
     if (apb_armed && apb_rst_n && $isunknown(apb_pready))
       fail("apb_pready unknown");
+
+    // an access ends only once the clk domain is out of reset
+    if (apb_rst_n && core_reset_at_apb_edge && apb_pready === 1'b1 && apb_pready_before !== 1'b1)
+      fail("apb_pready rose at an apb_clk edge at which rst_n was held: an APB access ended inside the reset");
+    apb_pready_before = apb_pready;
     if (apb_rst_n && apb_pready === 1'b1 && apb_psel && apb_penable) begin
       if ($isunknown(apb_pslverr))
         fail("apb_pslverr unknown at the end of an access");

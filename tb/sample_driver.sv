@@ -19,8 +19,6 @@ module sample_driver (
   int unsigned write_percent = 30;
   int unsigned pool[$];
   int unsigned index_mask = 31;
-  int unsigned working_base = 0;
-  int unsigned working_lines = 1024;
   int unsigned fresh_next = 'h100000;
   int unsigned miss_percent = 10;
   int unsigned miss_lines[$];
@@ -81,7 +79,7 @@ module sample_driver (
           end
           fresh_lines++;
         end else begin
-          line = working_base + $urandom_range(working_lines - 1, 0);
+          line = pool[$urandom_range(pool.size() - 1, 0)];
         end
         return line * 32 + $urandom_range(31, 0);
       end

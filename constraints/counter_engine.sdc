@@ -154,6 +154,14 @@ set_input_delay {*}$apb_outside -min 0 [get_ports apb_rst_n]
 # access while the clk domain is in reset. That path is a crossing into
 # apb_clk and keeps the crossing bound below.
 
+# In shift mode scan_mode hands rst_n past that synchroniser to the APB
+# slave's flops. The tester holds rst_n while it shifts, so the path keeps
+# half the 10 ns test clock, as scan_en does, rather than the crossing bound
+# of one clk period, of which the port's input delay alone takes about 700 ps.
+if {$mode eq "shift"} {
+    set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_n] -to [get_clocks apb_clk]
+}
+
 # Crossings between clk and apb_clk. The APB request and acknowledge pass
 # two-flop synchronisers, and the handshake holds address, write data and
 # read data stable while they cross.

@@ -164,8 +164,12 @@ Second review
      - moderate
      - Every register lives in the ``clk`` domain. The interface states
        what ``rst_n`` alone and ``apb_rst_n`` alone do, including how a
-       pending access ends.
-     - bench runs ``reset_core`` and ``reset_apb``
+       pending access ends. The APB side takes ``rst_n`` through a
+       synchroniser of its own and ends no access while it is low, since an
+       acknowledge still crossing at the fall ended the access inside the
+       reset and its write was lost.
+     - bench runs ``reset_core``, ``reset_apb`` and ``reset_access`` (``rst_n``
+       falling at each point of an APB write and of a read)
 
 Review of the specification
 ---------------------------

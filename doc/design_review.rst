@@ -69,7 +69,8 @@ First review
        per cycle.
      - serious
      - Twelve merge entries; throughput is checked at the chosen setting.
-     - bench run ``workload``: 3,058 samples per 1,000 cycles
+     - bench run ``workload``: 2,407 to 2,503 samples per 1,000 cycles,
+       bound by the install wait of R24 (open)
    * - R7
      - ``rst_n`` pulses with 40 fills outstanding. The first miss after the
        reset is answered with an old response.
@@ -247,16 +248,18 @@ were shown by cases worked through it, two of them with a small cycle model.
      - An install blocks hits to its way for about nine cycles; a cycle
        model put saturated throughput at 2.3 to 2.5 per cycle.
      - moderate
-     - Measured by the workload run, which meets the figure with little
-       margin (3,036 to 3,059 over four seeds), so the sequence keeps its
-       slots.
-     - bench run ``workload``
+     - Not fixed. With hot lines in every way, as host traffic leaves them,
+       the workload run gives 2,407 to 2,503 samples per 1,000 cycles over
+       four seeds, against the 3,000 that the specification asks for. The
+       sequence keeps its slots, and the miss stands as an open item.
+     - bench run ``workload`` and sign-off's goal (fails)
    * - R25
      - The serial line sequencer and in-order responses limit fills to about
        0.35 per cycle, not 0.56.
      - moderate
-     - The specification gives the lower figure; the workload run sees 296
-       fills per 1,000 cycles with ``fill_resp_ready`` always high.
+     - The specification gives the lower figure; the workload run sees 231
+       to 255 fills per 1,000 cycles with ``fill_resp_ready`` high in 99% to
+       100% of its window.
      - bench run ``workload``
    * - R26
      - Port flops have synchronous resets, so at the first edge after

@@ -238,9 +238,10 @@ before later samples of it wait at the lanes is free.
 *Resets* gives), and for at most 80 cycles after it is released, while every
 slice clears its tags.
 
-The engine keeps up with three samples per cycle on average at a 10% miss
-rate, and four per cycle while every sample hits in the cache and spreads over
-the slices. A lane whose samples all go to one slice gets half a sample per
+The engine takes about 2.4 samples per cycle on average at a 10% miss rate,
+for samples of random pages, whose lines sit in every way of every slice,
+and four per cycle while every sample hits in the cache and spreads over the
+slices. A lane whose samples all go to one slice gets half a sample per
 cycle.
 
 Fill requests and responses

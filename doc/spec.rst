@@ -683,8 +683,13 @@ per cycle, against the one per cycle of the merge.
 
 The same review found that an install also blocks the hits to its way for
 about nine cycles, and its cycle model put the saturated throughput at 2.3
-to 2.5 per cycle with that wait, against 2.9 without it. The workload run
-decides whether the sequence must yield data SRAM slots to requests.
+to 2.5 per cycle with that wait, against 2.9 without it. The workload run,
+whose hot lines sit in every way as host traffic leaves them, confirms it:
+2,407 to 2,503 samples per 1,000 cycles over four seeds. A hit that selects
+the installing way is replayed at the head of its slice's queue, so the
+slice takes nothing else meanwhile, and the lanes whose head waits for that
+slice stop. The sequence keeps its slots, so the sustained rate at a 10%
+miss rate falls short of three per cycle, and the miss is an open item.
 
 Partial counts are 8 bits. A merge is taken only while the partial count is
 at most 210, so the largest amount of the late change (45) still fits, and a

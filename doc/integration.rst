@@ -685,15 +685,15 @@ instead (*Top-level layout*, Slice budget models).
 Against the budget models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top of run 34 (commit 0b793c4) was placed, clocked and routed against
+The top of run 35 (commit a2b5d1e) was placed, clocked and routed against
 the slice's budget models, with the slice of run 31 unchanged. ``make
 port-budgets`` on it gives the figures below in the same form. Every
-interface holds its budget in both rows: the least setup slack is the near
-row's fill data with 55.2 ps, and the least hold slack the near row's
-``fill_credit`` with 21.1 ps. Output minima marked "top" are left to the
-top's own hold repair, as before.
+interface holds its budget in both rows: the least setup slack is the far
+row's fill data with 45.8 ps, and the least hold slack the near row's fill
+data with 24.0 ps. Output minima marked "top" are left to the top's own
+hold repair, as before.
 
-.. list-table:: Setup, SS, run 34
+.. list-table:: Setup, SS, run 35
    :header-rows: 1
 
    * - interface
@@ -705,90 +705,90 @@ top's own hold repair, as before.
      - slack, far
    * - request
      - input
-     - 524.2
-     - 538.5
+     - 506.0
+     - 557.8
      - 660
-     - 135.8
-     - 121.5
+     - 154.0
+     - 102.2
    * - request
      - output
-     - 241.5
-     - 273.7
+     - 142.7
+     - 286.8
      - 430
-     - 188.5
-     - 156.3
+     - 287.3
+     - 143.2
    * - fill request
      - input
-     - 412.2
-     - 417.4
+     - 401.0
+     - 401.5
      - 570
-     - 157.8
-     - 152.6
+     - 169.0
+     - 168.5
    * - fill request
      - output
-     - 579.5
-     - 610.6
+     - 540.9
+     - 687.2
      - 735
-     - 155.5
-     - 124.4
+     - 194.1
+     - 47.8
    * - fill data
      - input
-     - 704.8
-     - 613.8
+     - 708.8
+     - 714.2
      - 760
-     - 55.2
-     - 146.2
+     - 51.2
+     - 45.8
    * - fill data
      - output
-     - 331.9
-     - 313.8
+     - 376.5
+     - 321.1
      - 505
-     - 173.1
-     - 191.2
+     - 128.5
+     - 183.9
    * - write-back
      - input
-     - 322.6
-     - 442.0
+     - 324.5
+     - 405.1
      - 580
-     - 257.4
-     - 138.0
+     - 255.5
+     - 174.9
    * - write-back
      - output
-     - 496.9
-     - 521.8
+     - 524.6
+     - 549.3
      - 635
-     - 138.1
-     - 113.2
+     - 110.4
+     - 85.7
    * - ``tag_error``
      - output
-     - 427.2
-     - 436.0
+     - 403.6
+     - 487.5
      - 645
-     - 217.8
-     - 209.0
+     - 241.4
+     - 157.5
    * - ``rst_n``
      - input
-     - 278.6
-     - 351.0
+     - 284.9
+     - 350.8
      - 485
-     - 206.4
-     - 134.0
+     - 200.1
+     - 134.2
    * - scan, shift mode
      - input
-     - 4,611.8
-     - 4,600.6
+     - 4,669.4
+     - 4,544.1
      - 5,530
-     - 918.2
-     - 929.4
+     - 860.6
+     - 985.9
    * - scan, shift mode
      - output
-     - 4,456.5
-     - 4,431.4
+     - 4,439.9
+     - 4,593.7
      - 4,825
-     - 368.5
-     - 393.6
+     - 385.1
+     - 231.3
 
-.. list-table:: Hold, worse of FF and SS, run 34
+.. list-table:: Hold, worse of FF and SS, run 35
    :header-rows: 1
 
    * - interface
@@ -800,88 +800,88 @@ top's own hold repair, as before.
      - slack, far
    * - request
      - input
-     - 57.8
-     - 99.6
+     - 56.8
+     - 96.5
      - 30
-     - 27.8
-     - 69.6
+     - 26.8
+     - 66.5
    * - request
      - output
-     - -56.0
-     - 20.5
+     - -64.5
+     - 33.9
      - 0
-     - -56.0 (top)
-     - 20.5
+     - -64.5 (top)
+     - 33.9
    * - fill request
      - input
-     - 99.2
-     - 132.3
+     - 98.2
+     - 117.0
      - 50
-     - 49.2
-     - 82.3
+     - 48.2
+     - 67.0
    * - fill request
      - output
-     - -19.8
-     - 29.7
+     - -8.3
+     - 44.7
      - 0
-     - -19.8 (top)
-     - 29.7
+     - -8.3 (top)
+     - 44.7
    * - fill data
      - input
-     - 65.6
-     - 92.3
+     - 59.0
+     - 86.1
      - 35
-     - 30.6
-     - 57.3
+     - 24.0
+     - 51.1
    * - fill data
      - output
-     - 31.1
-     - 49.0
+     - 63.4
+     - 76.8
      - 10
-     - 21.1
-     - 39.0
+     - 53.4
+     - 66.8
    * - write-back
      - input
-     - 65.0
-     - 123.1
+     - 74.0
+     - 96.1
      - 30
-     - 35.0
-     - 93.1
+     - 44.0
+     - 66.1
    * - write-back
      - output
-     - -60.7
-     - -56.6
+     - -71.3
+     - -56.3
      - 0
-     - -60.7 (top)
-     - -56.6 (top)
+     - -71.3 (top)
+     - -56.3 (top)
    * - ``tag_error``
      - output
-     - -40.5
-     - 47.9
+     - -34.7
+     - 39.2
      - 0
-     - -40.5 (top)
-     - 47.9
+     - -34.7 (top)
+     - 39.2
    * - ``rst_n``
      - input
-     - 47.6
-     - 95.2
+     - 56.4
+     - 84.2
      - 15
-     - 32.6
-     - 80.2
+     - 41.4
+     - 69.2
    * - scan, shift mode
      - input
-     - 65.8
-     - 24.6
+     - 55.6
+     - 26.1
      - -5
-     - 70.8
-     - 29.6
+     - 60.6
+     - 31.1
    * - scan, shift mode
      - output
-     - 35.4
-     - -15.2
+     - 28.9
+     - -29.5
      - 0
-     - 35.4
-     - -15.2 (top)
+     - 28.9
+     - -29.5 (top)
 
 The late change (ECO)
 ---------------------

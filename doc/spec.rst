@@ -887,8 +887,11 @@ document. Its runs and what each covers are listed in *Testbench of
 counter_engine*. The increment latency, which no port shows, is measured by
 a bench of its own that watches the data SRAMs' write enables.
 
-The RTL is frozen at commit 5f0f484. Later RTL changes need a reason from a
-report, a review or a failing test, and the late change comes as a patch on
-the frozen design (see *Late change*). The die outline that the frozen
+The RTL was frozen at commit 5f0f484. Later RTL changes need a reason from
+a report, a review or a failing test, and the late change comes as a patch
+on the frozen design (see *Late change*). Since the freeze the top's RTL has
+changed once, at commit ef8b68f, to hold an APB access while the ``clk``
+domain is in reset, after a bench run showed a write lost across ``rst_n``;
+the slice's RTL has not changed. The die outline that the frozen
 design gives, 601.83 x 401.22 um, is stated in *RTL freeze and the die
 outline* among the run records.

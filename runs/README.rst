@@ -364,6 +364,16 @@ SRAMs add 5,793.5 um2.
      - 0 after detailed routing
      - 0
      - 12,179 (top)
+   * - 35
+     - a2b5d1e
+     - both, ECO included
+     - ``make signoff`` from a clean checkout, with the APB side holding an access through ``rst_n`` and the workload's hot lines in every way: slice ``SIGNOFF PASS``, top ``SIGNOFF OPEN`` on slew (141 pins at SS) and the throughput goal (2,429 against 3,000); the ECO slice failed that goal before its pending row, and passed to ``SIGNOFF OPEN`` with it
+     - +47.4
+     - 0
+     - +6.9
+     - 0 after detailed routing
+     - 0
+     - 12,266 (top)
 
 ``runs/signoff.csv`` holds the main figures of a whole sign-off, which the
 sign-off command writes with ``--record`` and compares on later runs. Its
@@ -406,4 +416,5 @@ Records
 - *Release 1.0: the release bars on the build of run 31* (run 32)
 - *Slice budgets from the closure run, tried and set back* (run 33)
 - *Closure run with the slice budget models and late-clocked gates* (run 34)
+- *Closure run with the APB reset mend and the restored workload* (run 35)
 - *RTL freeze and the die outline*

@@ -134,6 +134,16 @@ router detours cost 49 more pins was not read.
      - 55.2 ps, 21.1 ps
      - 45.8 ps, 24.0 ps
 
+The ECO slice's sign-off, run again at 03:00 on the same build with that
+row, and the levels check of the engine with the ECO slice alone
+(``--only levels``, its own output folder) then gave::
+
+   SIGNOFF OPEN counter_slice-eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+   OPEN  levels       0 of 1 items passed, 24 s
+           fail counter_slice: build/signoff/counter_slice-eco/report.json says OPEN [open: listed at the block's level]
+
+The whole sign-off of the engine with the ECO slice was not run again.
+
 Own checks: every check passed but plain channels (2,722 cells between the
 slice rows). ``make port-budgets``, ``make report-cells`` and the picture
 ran on the build after the run and are not part of ``make signoff``.

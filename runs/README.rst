@@ -367,7 +367,7 @@ SRAMs add 5,793.5 um2.
    * - 35
      - a2b5d1e
      - both, ECO included
-     - ``make signoff`` from a clean checkout, with the APB side holding an access through ``rst_n`` and the workload's hot lines in every way: slice ``SIGNOFF PASS``, top ``SIGNOFF OPEN`` on slew (141 pins at SS) and the throughput goal (2,429 against 3,000); the ECO slice failed that goal before its pending row, and passed to ``SIGNOFF OPEN`` with it
+     - ``make signoff`` from a clean checkout, with the APB side holding an access through ``rst_n`` and the workload's hot lines in every way: slice ``SIGNOFF PASS``, top ``SIGNOFF OPEN`` on slew (141 pins at SS) and the throughput goal (2,429 against 3,000); the ECO slice failed that goal before its pending row, and gave ``SIGNOFF OPEN`` with it when run again
      - +47.4
      - 0
      - +6.9

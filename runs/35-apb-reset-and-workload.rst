@@ -148,4 +148,5 @@ Own checks: every check passed but plain channels (2,722 cells between the
 slice rows). ``make port-budgets``, ``make report-cells`` and the picture
 ran on the build after the run and are not part of ``make signoff``.
 
-Not run: the release runs on this build, and ``.ci/run`` on these commits.
+Not run: the release runs on this build. ``.ci/run`` passed 7 of 7 steps on
+commit 7b5ffc0 in 1,911 s.

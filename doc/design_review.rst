@@ -169,8 +169,8 @@ Second review
        synchroniser of its own and ends no access while it is low, since an
        acknowledge still crossing at the fall ended the access inside the
        reset and its write was lost.
-     - bench runs ``reset_core``, ``reset_apb`` and ``reset_access`` (``rst_n``
-       falling at each point of an APB write and of a read)
+     - bench runs ``reset_core`` and ``reset_apb``, whose last part drops
+       ``rst_n`` at each point of an APB write and of a read
 
 Review of the specification
 ---------------------------
